@@ -1,0 +1,409 @@
+saimaa-sdm specification
+========================
+
+saimaa-sdm is the one-bit sigma-delta encoder of one fiber on a radio-over-fiber line card. It takes eight
+baseband carriers of 16-bit complex samples at 70.3125 MS/s, delays each carrier by a programmed number of
+samples, upconverts each carrier to its own frequency, sums the eight real signals and encodes the sum as a
+one-bit stream of 4.5 Gb/s. The block runs on one core clock ``clk`` of 1.125 GHz, so every clock carries four
+output bits and one input sample of a carrier lasts 16 clocks. A group of 16 clocks is called a frame.
+
+The block is built in two levels. ``sdm_tile`` is a hardened partition that upconverts one carrier.
+``saimaa_sdm`` is the top level, which holds eight tile instances, eight 256x32 SRAMs and its own logic.
+The interface at the ports and registers is given in :doc:`interface`. This document gives the function,
+the number formats, the timing of the datapath and the physical plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``clk``
+     - ``clk``
+     - 0.8889 ns (1.125 GHz)
+     - 10 ns
+     - datapath, tiles, SRAMs, core side of the crossings
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB slave and register file
+
+The two clocks are asynchronous. Timing is signed off at the SS corner (0.63 V, 100 C) with 5% OCV
+derates, and hold also at FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
+
+There are two modes. In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 100 MHz. Each mode has its own SDC for each level in ``constraints/``.
+
+Frame and data flow
+-------------------
+
+Ingress words carry a 3-bit carrier tag and 32 bits of data (I in bits 31:16, Q in bits 15:0, both two's
+complement). The source sends the carriers in rotation, tag 0 to tag 7, one word of each carrier per
+rotation and one rotation per input sample period on average.
+
+``sdm_ingress`` registers each accepted word and writes it into its carrier's SRAM in the following
+clock. ``sdm_frame_timer`` counts the frame phase (0 to 15). Phase 0 of every frame is the read slot, in
+which all eight SRAMs are read together. Each SRAM is single-port, so a write may not fall into the slot.
+
+The frame timer starts when the first word with tag 0 is accepted after ``in_ready`` rises. That clock is
+phase 0 of the first frame, F0. Words accepted before it are discarded. Because the timer starts on the
+source's own tag-0 word, a source with a fixed schedule sees the same frame phase after every reset.
+
+Sample numbering
+~~~~~~~~~~~~~~~~
+
+Samples are addressed by number. From F0 on, the n-th stored word of carrier c is its sample n-1, so the
+tag-0 word that starts the timer is sample 0 of carrier 0. Sample k is written at SRAM address k mod 256.
+In the read slot of frame F0 + 1 + j (j = 0, 1, 2, ...) each carrier c reads its sample
+k = j - D(c), where D(c) is that carrier's programmed delay (0 to 256) at the slot. Carriers with equal
+delays therefore leave aligned by sample number, whatever their arrival order.
+
+The value fed to the tile is sample k if k >= 0 and sample k is stored. It is zero otherwise. A slot in
+which k >= 0 and sample k is not stored is an underrun of that carrier. A sample is not stored when it has
+not been written yet, or when a delay increase asks for a sample that a later word has already replaced.
+Underruns are counted (``UNDERRUN_COUNT``).
+
+Storage and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier stores up to 257 unread samples: 256 in its SRAM and one in its own hold register. A word
+whose SRAM address still holds the sample that the next slot reads waits in the hold register, and is
+written into the SRAM in phase 1, the clock after that slot. This gives the full delay range of 256 samples
+to a source that runs one frame ahead of the slot.
+
+``in_ready`` is low in the two clocks whose accepted word would be written in the slot (phase 15) or
+together with the hold register's write (phase 0). The ingress can therefore take 14 words per frame
+against the 8 that the carriers need.
+
+``in_ready`` is also low while the carrier whose tag is expected next (the tag after that of the last
+accepted word) has no room, counting the word still in the ingress register. The source is therefore
+stalled, and never loses an accepted word, as long as it keeps the rotation. A word that breaks the
+rotation is stored by its own tag if its carrier has room. Otherwise it is dropped and counted
+(``OVERRUN_COUNT``).
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A source that pauses falls behind the read slots for good, because it resumes at the same rate as the
+reads. When at least one carrier underruns in each of 4 consecutive read slots, the ingress restarts its
+numbering: it discards accepted words until the next tag-0 word, which becomes sample 0 of every carrier,
+and F0 becomes the frame in which that word is accepted. The frame timer, the tiles, the modulator and the
+egress keep running, and the slots between the restart and the new F0 + 1 feed zero. Each restart is
+counted (``RESYNC_COUNT``).
+
+Delay changes
+~~~~~~~~~~~~~
+
+A new ``DELAY`` value is used from the first slot after the core has taken the new configuration. An
+increase by m samples repeats the m samples before the current one if they are still stored, and feeds
+zero (counted as underruns) for those that are not. A decrease by m samples skips m samples.
+
+Feeder and tiles
+~~~~~~~~~~~~~~~~
+
+``sdm_feeder`` carries the eight read samples east with the same number of register stages to every tile.
+The sample read in the slot (phase 0) is registered in phase 1 and reaches the tile ports in phase 5, where
+``feed_valid`` is high. In phase 6 the same bus carries the carrier's NCO frequency word, and in phase 7
+its control word (bit 0 is the carrier enable), both with ``feed_config`` high. In the other phases both
+strobes are low.
+
+Feeding starts with the slot of F0 + 1. Before it no ``feed_valid`` is sent, and the tiles output zero.
+
+Tile datapath
+-------------
+
+Each tile upconverts one carrier. All tile ports are registered inside the tile at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Output rate
+   * - ``sdm_tile_control``
+     - frame sequencing from ``feed_valid``, configuration capture, enable and datapath reset
+     -
+   * - ``sdm_interpolator``
+     - 31-tap symmetric droop-compensating FIR, interpolation by 2, one time-shared multiplier for I and one for Q
+     - 140.625 MS/s, I and Q
+   * - ``sdm_cic``
+     - fourth-order CIC interpolator by 32, combs at the low rate, integrators unrolled to 4 samples per clock
+     - 4.5 GS/s, I and Q
+   * - ``sdm_nco``
+     - 32-bit phase accumulator, four phases per clock
+     -
+   * - ``sdm_sine_table``
+     - quarter-wave table of ``SINE_DEPTH`` entries, eight lookups per clock (sine and cosine of four phases)
+     -
+   * - ``sdm_mixer``
+     - I·cos - Q·sin for four samples, rounded half up and saturated to 14 bits
+     - four 14-bit samples per clock
+
+Interpolator
+~~~~~~~~~~~~
+
+Let x(k) be the k-th sample fed to the tile since its datapath started (the first is x(0), earlier samples
+are zero). The interpolator computes two outputs per input sample, for I and for Q alike:
+
+.. math::
+
+   y(2k) = \mathrm{rnd}\Big(\sum_{m=0}^{15} h(2m)\,x(k-m)\Big), \qquad
+   y(2k+1) = \mathrm{rnd}\Big(\sum_{m=0}^{14} h(2m+1)\,x(k-m)\Big)
+
+with rnd(a) = floor((a + 2^14) / 2^15), which rounds half up. The coefficients h(0) to h(30) are
+symmetric (h(t) = h(30 - t)), 16-bit signed integers with a gain of 2^15 in each phase, and are listed in
+the coefficient table below. Symmetry is used to pre-add sample pairs, so each output takes 8 multiplies
+and each input sample 16 for each of I and Q, one per clock. y is a 18-bit signed value. The full sum is
+kept until the rounding.
+
+CIC interpolator
+~~~~~~~~~~~~~~~~
+
+The CIC has four combs at the rate of y, zero insertion by 32, and four integrators at 4.5 GS/s. Comb
+i computes c_i(k) = c_{i-1}(k) - c_{i-1}(k-1) with c_0 = y. The zero-stuffed comb output is
+w(32k) = c_4(k) and w(n) = 0 elsewhere, and each integrator computes
+s_i(n) = s_{i-1}(n) + s_i(n-1), with s_0 = w. The output is z(n) = floor(s_4(n) / 2^15), an 18-bit signed
+value, which removes the CIC's gain of 32^3 = 2^15. The register widths follow from the growth of each
+stage for an 18-bit input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - comb 1
+     - comb 2
+     - comb 3
+     - comb 4
+     - integrator 1
+     - integrator 2
+     - integrator 3
+     - integrator 4
+   * - bits
+     - 19
+     - 20
+     - 21
+     - 22
+     - 21
+     - 25
+     - 29
+     - 33
+
+The integrators wrap in two's complement. Their true values fit the widths above, so the output is exact.
+
+NCO and sine table
+~~~~~~~~~~~~~~~~~~
+
+The phase of output sample n is theta(n), with theta(0) = 0 and theta(n+1) = theta(n) + f(n) mod 2^32, where
+f(n) is the frequency word in force for sample n. The sine table holds ``SINE_DEPTH`` = 2^d entries
+T(i) = floor(32767 · sin(pi/2 · (i + 0.5) / 2^d) + 0.5), for i = 0 to 2^d - 1. The top two phase bits give
+the quadrant q and the next d bits the index i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(theta)
+   * - 0
+     - T(i)
+   * - 1
+     - T(2^d - 1 - i)
+   * - 2
+     - -T(i)
+   * - 3
+     - -T(2^d - 1 - i)
+
+cos(theta) is sin(theta + 2^30), that is the same rule with quadrant q + 1. The chosen depth is
+``SINE_DEPTH`` = 256 (d = 8). The values are generated by ``model/sine_table.py`` into
+``rtl/sdm_sine_rom.svh``.
+
+Mixer
+~~~~~
+
+For each output sample the mixer computes
+
+.. math::
+
+   r(n) = \mathrm{sat}_{14}\Big(\Big\lfloor \frac{z_I(n)\cos\theta(n) - z_Q(n)\sin\theta(n) + 2^{17}}{2^{18}} \Big\rfloor\Big)
+
+where sat14 limits to -8192 to 8191. A full-scale complex input, with the interpolator's overshoot, stays
+below the limit (the model checks this), so the saturation is a guard.
+
+Configuration in the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frequency word and the enable that arrive in a frame take effect with the next sample. Output sample n
+belongs to output frame floor(n / 64), the frame of input sample floor(n / 64). The frequency word f(n) is
+the last one received before input sample floor(n / 64) was fed.
+
+A disabled tile holds its datapath in reset, stops its datapath clock and drives ``tile_out`` to zero from
+the output frame of the first sample after the disabling word. An enabling word restarts the datapath from
+its reset state with the next sample as x(0), and theta restarts at 0.
+
+Tile output and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tile_out`` carries four samples r(4w) to r(4w+3) per clock, the earliest in bits 13:0. Word w = 0
+appears at the tile's output pins ``TILE_LATENCY`` clocks after the clock in which x(0) is on the feed pins.
+
+Carrier sum
+-----------
+
+Tiles 2j (north) and 2j+1 (south) form column j, with column 0 at the west end. ``sdm_column_sum`` adds
+the two tiles of a column in the spine (15 bits). ``sdm_sum_tree`` adds the four column sums (17 bits) and
+limits the result to plus or minus ``SUM_CLIP``. The limit is the model's maximum stable amplitude of the
+loop less a margin, and not the full scale of the sum, because a one-bit fourth-order loop overloads well
+below its feedback level.
+
+Modulator
+---------
+
+``sdm_modulator`` is a fourth-order loop with distributed feedback (four cascaded delaying integrators and a
+one-bit quantizer). All values are integers. With input u(n), decision v(n) in {+1, -1} and feedback level
+V = 2^16, the loop is
+
+.. math::
+
+   x_1(n+1) &= x_1(n) + A_1\,(u(n) - V v(n)) \\
+   x_2(n+1) &= x_2(n) + x_1(n) - A_2 V v(n) \\
+   x_3(n+1) &= x_3(n) + x_2(n) - A_3 V v(n) \\
+   x_4(n+1) &= x_4(n) + x_3(n) - A_4 V v(n) \\
+   v(n) &= +1 \text{ if } x_4(n) \ge 0, \text{ else } -1
+
+with the states at zero when the modulator starts. The output bit is 1 for v = +1. The coefficients A_1
+to A_4 are sums of two powers of two, and the states are scaled so that every product is exact. Their
+values, the state widths and ``SUM_CLIP`` come from the loop design in the model (coefficient table below).
+
+The modulator computes four samples per clock. Within a clock, the quantizer input of sample j is a
+linear function of the state at the clock edge and of the decisions of samples 0 to j-1, so it is evaluated
+for every history of earlier decisions at once (1 + 2 + 4 + 8 = 15 sign evaluations), and the decisions
+resolve through a short multiplexer chain. The state update is one clock by construction, with no
+multicycle path and no extra stage. The contribution of the inputs to the next state is computed in
+pipeline stages ahead of the loop, since the inputs do not depend on the decisions.
+
+The modulator leaves its start state with the first sample of the first fed frame. Until then the egress
+drives the idle pattern.
+
+Egress
+------
+
+``sdm_egress`` registers the four decisions of a clock on ``out_bits`` beside the east edge, the earliest
+sample in bit 0. ``out_valid`` rises with the first word that carries a decision and stays high, with no
+gap, until the next core reset.
+
+Latency
+-------
+
+Latency is defined on this stimulus: zero history, one full-scale word (I = 32767, Q = 0) on one carrier,
+NCO frequency 0, programmed delay 0, all other carriers zero. It is the number of clocks from the clock in
+which that word is accepted to the first egress clock whose ``out_bits`` differ from the same run without
+the word. The pipeline alone is shorter than this figure, because the first CIC outputs after a new sample
+are below one LSB of the tile output. The latency depends on the word's phase within the frame, and is
+fixed for each phase. The model reports it for every phase, and the worst phase must be at most 80 clocks.
+The table of latency against phase is in :doc:`verification`.
+
+Pipeline constants
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Clocks
+     - From
+     - To
+   * - ``FEED_LATENCY``
+     - 5
+     - read slot (phase 0)
+     - sample on the tile's feed pins
+   * - ``TILE_LATENCY``
+     - set by the tile RTL
+     - x(0) on the feed pins
+     - r(0) to r(3) on ``tile_out``
+   * - ``SUM_LATENCY``
+     - set by the top RTL
+     - word on ``tile_out``
+     - the same samples at the modulator's input register
+   * - ``MODULATOR_LATENCY``
+     - set by the top RTL
+     - modulator input register
+     - decisions on ``out_bits``
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. Each
+enters a reset synchronizer (``sdm_reset_sync``: asserted asynchronously, released after two clock edges).
+Every other flip-flop resets synchronously from its domain's synchronized reset, because no ASAP7 scan
+flip-flop has an asynchronous reset. The core reset reaches each tile through one register in the spine and
+one at the tile's input. In ``test_mode`` the synchronizers hold their outputs released.
+
+A synchronous reset acts only on a register that is clocked during it, so every clock gate's enable is
+ORed with the local synchronized reset. The tile's feed capture registers, ``sdm_tile_control`` and the
+``tile_out`` register are on the ungated clock.
+
+Minimum reset lengths: ``rst_n`` low for at least 64 ``clk`` cycles (56.9 ns), which covers the
+synchronizer, the tile's reset pipeline and three ``pclk`` periods, so the APB side always sees a core
+reset. ``presetn`` low for at least 4 ``pclk`` cycles (40 ns), which the core side sees in the same way.
+
+A core reset alone returns the datapath, the delay buffers and the modulator to their start state, holds
+``in_ready`` and ``out_valid`` low and drives the idle pattern on ``out_bits``. The APB registers keep their
+values. After the release the core pulls the whole configuration from the APB side, and raises
+``in_ready`` only when that exchange has completed.
+
+An APB reset alone returns the registers to their defaults and abandons any exchange in flight. The core
+keeps running on the configuration that it holds.
+
+Configuration crossing
+----------------------
+
+The configuration crosses from ``pclk`` to ``clk`` by a four-phase handshake of levels that the core
+starts. The APB side holds a committed copy of the configuration (``FREQ``, ``DELAY``, ``ENABLE``), which
+``CONTROL.COMMIT`` loads from the programmable registers.
+
+1. The core raises its request when it needs a configuration and sees the acknowledge low.
+2. The APB side sees the request (through ``sdm_sync``), freezes the committed copy and raises the
+   acknowledge.
+3. The core sees the acknowledge, captures the committed copy into its own registers and drops the request.
+4. The APB side sees the request low, drops the acknowledge and unfreezes the committed copy.
+
+The core needs a configuration after each release of its reset and whenever the APB side flags a commit
+that the core has not taken. The core keeps a "configuration needed" flag that its reset sets and only a
+completed exchange clears. While it is set, the core starts an exchange whenever the APB side is out of
+reset, so a start-up exchange abandoned by an APB reset is repeated. ``in_ready`` rises only once the flag is
+clear.
+
+Each side abandons an exchange when it sees the other side's synchronized reset. A commit written while an
+exchange is in flight is held as pending, and is loaded into the committed copy when the exchange has ended;
+the core then takes it in a new exchange. The committed copy is never changed between the acknowledge and
+the fall of the request.
+
+The core side uses the captured configuration for the read slots and sends it to the tiles in the
+feeder's configuration words. Status counters cross back to the APB side as held data behind their own
+handshake, which the APB side repeats continuously.
+
+Scan and test
+-------------
+
+The design has full scan. Every flip-flop but the reset synchronizers' is a scan flip-flop. The tile has
+4 chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings the 32 tile chains to its own ports
+(bits 4t + i for chain i of tile t) and adds 4 chains of its own: bits 32 to 34 on ``clk`` and bit 35 on
+``pclk``. The RTL declares the scan ports and ties ``scan_out`` low; the flow replaces the flip-flops and
+stitches the chains by placement.
+
+Every register group with an enable is behind an ASAP7 integrated clock gate (``sdm_clock_gate``, test
+enable on ``scan_en``): the interpolator's sample registers, the CIC combs (one clock in eight), the
+configuration registers and a disabled carrier's datapath.
+
+Coefficient table
+-----------------
+
+The values below are produced by the loop and filter design scripts in ``model/`` and are typed into
+``rtl/sdm_coefficients_pkg.sv``.
+
+To be filled from the model's design run.
