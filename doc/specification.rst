@@ -231,8 +231,9 @@ For each output sample the mixer computes
 
    r(n) = \mathrm{sat}_{14}\Big(\Big\lfloor \frac{z_I(n)\cos\theta(n) - z_Q(n)\sin\theta(n) + 2^{17}}{2^{18}} \Big\rfloor\Big)
 
-where sat14 limits to -8192 to 8191. A full-scale complex input, with the interpolator's overshoot, stays
-below the limit (the model checks this), so the saturation is a guard.
+where sat14 limits to -8192 to 8191. A full-scale complex step or constant, with the interpolator's overshoot,
+peaks at 6513 and stays below the limit (the model checks this). Full-scale data whose signs follow the
+interpolator's taps can reach 12706, and is then saturated.
 
 Configuration in the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +404,7 @@ configuration registers and a disabled carrier's datapath.
 Coefficient table
 -----------------
 
-The values below are produced by the loop and filter design scripts in ``model/`` and are typed into
-``rtl/sdm_coefficients_pkg.sv``.
+``model/design_constants.py`` designs the interpolator and the loop, checks the state bounds, and writes the
+values below together with ``rtl/sdm_coefficients_pkg.sv``.
 
-To be filled from the model's design run.
+.. include:: coefficients.rst
