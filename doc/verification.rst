@@ -1,0 +1,285 @@
+Verification
+============
+
+``saimaa_sdm`` is verified at its ports by one self-checking testbench, ``tb/saimaa_sdm_tb.sv``, against
+vectors from the cycle-level model. The tiles are tested where they stand, inside the top. The model
+(``model/sdm_model.py``) is written from :doc:`specification` and :doc:`interface`, and takes the tile, sum
+and loop arithmetic from ``model/sdm_numerics.py``. ``model/make_vectors.py`` plays every run through the
+model and writes one vector file for each run into ``tests/cases``. The testbench reads the file of its run
+and checks the design clock by clock. It has no knowledge of its own of what the design computes.
+
+Model
+-----
+
+The model is exact to the clock. Its clock 0 is the clock in which the first tag-0 word after the rise of
+``in_ready`` is accepted, and every later clock is counted from it. Per clock it evaluates ``in_ready`` from
+the state left by the earlier clocks, then the read slot (phase 0), the SRAM write of the word in the ingress
+register or of the hold register (phase 1), and last the acceptance of the word on the port. It keeps for
+each carrier the sample number held at each SRAM address, so an underrun, a sample replaced after a delay
+increase and a word written into the read slot all change what is fed. The tiles, the carrier sum and the
+modulator are computed per frame from the fed samples, and the egress position of frame F, word w is
+clock 16 F + ``EGRESS_OFFSET`` + w.
+
+The pipeline constants stand together at the top of the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Clocks
+   * - ``FEED_LATENCY``
+     - 5
+   * - ``TILE_LATENCY``
+     - 24
+   * - ``SUM_LATENCY``
+     - 3
+   * - ``MODULATOR_LATENCY``
+     - 4
+   * - ``EGRESS_OFFSET`` (their sum)
+     - 36
+
+The rules below are the model's reading of the specification where it leaves a choice.
+
+- A word may be accepted for a carrier when its SRAM address holds no sample, holds a sample that has been
+  read or skipped, or holds the sample that the next slot reads (the word then waits in the hold register).
+  Before the reads of a carrier with a delay of 256 have begun, it therefore stores 256 samples, not 257.
+- The configuration words of phases 6 and 7 are sent in every frame from F0 on, so sample 0 is fed to tiles
+  that already hold the configuration taken at start-up.
+- Underruns are counted once for each carrier in each slot. Slots between a restart of the numbering and the
+  new F0 + 1 feed zero and count nothing. A restart empties every carrier's storage.
+- The modulator starts with the first sample of the frame after F0 and runs on across restarts of the
+  numbering, as the specification states.
+
+``sdm_model.py`` prints the latency for every arrival phase and exits with an error when the worst phase
+exceeds 80 clocks. ``make check-model`` runs it.
+
+Source
+------
+
+The source of the testbench and of the model holds each word until it is accepted. Every word has a release
+clock, counted from clock 0, before which it is not offered. The first word is the tag-0 word that starts the
+timer and is offered from the start of its segment, also during the reset, so that it is accepted in the
+first clock in which ``in_ready`` is high. Lead words, of other tags, may be offered ahead of it and are
+accepted back to back and discarded. A run at full rate releases one rotation (tags 0 to 7) in every frame.
+Other runs shift, delay, burst or break the rotation through the release clocks.
+
+Configuration taken in mid-traffic
+----------------------------------
+
+When the core takes a configuration committed in mid-traffic, the clock of the capture depends on the phase
+of ``pclk`` against ``clk`` and is not fixed by the specification. For such a segment the model computes one
+expected stream for each frame in which the change can first be used, from the frame after the commit
+clock to 28 ``pclk`` cycles later. A change of ``DELAY`` is used from the slot of that frame, and a change of
+``ENABLE`` or ``FREQ`` from the sample fed in it. Each commit changes either delays or enables and
+frequencies, never both, so one frame describes it. With two commits in one segment the candidates are the
+ordered pairs of frames. The testbench compares every candidate in every clock and passes the segment when
+at least one candidate has matched in every clock of it. It prints the candidates that matched. Everything
+else is exact to the clock.
+
+Runs
+----
+
+Each run starts with both resets asserted just after power-on, so that the reset synchronizers see an edge
+from any start state. Outputs are judged from the third edge of each clock. The runs are selected by
+``+test=NAME``. ``+period_ns`` sets the ``clk`` period, and ``pclk`` runs at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Content
+   * - ``workload``
+     - All eight carriers at full rate with different frequencies and delays (0 to 45 samples) for 3,200
+       clocks, bit-exact. Prints ``FIGURE egress_bits_per_cycle``, four times the share of clocks with
+       ``out_valid`` high from the first decision to the end, and reads the three counters (zero). Its activity
+       is the power workload.
+   * - ``latency``
+     - The latency stimulus at phases 0, 1, 5, 9 and 14 and at the model's worst phase, each after its own core
+       reset. The testbench finds the first egress clock that differs from the model's run without the word,
+       checks it against the model, and prints the worst as ``FIGURE latency_cycles``.
+   * - ``resets``
+     - Both resets together at their minimum lengths from power-on, with an APB read in the first cycle after.
+       A core reset alone with one commit made while it is held, then an APB reset alone in mid-traffic (the
+       core keeps its configuration, the registers read their defaults, a read follows in the first cycle).
+       A core reset alone with two commits, then an APB reset alone after them. A core reset alone at each of
+       the 16 frame phases, at the minimum length, with the source resuming in mid-rotation and unequal
+       delays, so that a carrier that leaves one sample early or late fails. Both resets together in
+       mid-traffic, and both released in the same clock.
+   * - ``exchange``
+     - A core reset of minimum length 0 to 19 ``pclk`` cycles after a commit in mid-traffic, each followed by a
+       segment that must run on the committed copy. A commit during the start-up exchange (``CONTROL`` reads 1,
+       and the core takes it at start-up or in a second exchange). A second commit while the first is being
+       taken.
+   * - ``apb_resets``
+     - An APB reset of minimum length 0 to 13 ``pclk`` cycles after a commit in mid-traffic (the core keeps the
+       old configuration or takes the new one, and never the defaults). An APB reset 0, 3, 6, 9, 12 and 15
+       ``pclk`` cycles after a core release, during the start-up exchange: ``in_ready`` must rise, with the committed or the
+       default configuration.
+   * - ``carriers``
+     - One carrier enabled alone while all eight are fed, then carrier 5 disabled and enabled again in
+       mid-traffic. The restarted tile must start from its reset state with the phase at 0.
+   * - ``phases``
+     - Rotations that start at every frame phase, on consecutive and on alternate clocks, so that words are
+       offered in every phase, phases 15 and 0 included. ``in_ready`` is checked in every clock, and a write
+       that reached the SRAM in the read slot would feed a wrong sample and change the egress.
+   * - ``delays``
+     - Delays of 256 on four carriers (and 255, 128, 17, 1 on the others) with arrivals at shifting phases and
+       a burst that the buffers stall, for 268 frames, so that the hold register is used and the first samples
+       come out. Then a decrease and an increase of the delay in mid-traffic, each in its own segment.
+   * - ``errors``
+     - A short stall that the source makes up (underruns without a restart), then a pause that it cannot
+       make up (restart of the numbering, realignment at the next tag-0 word). A flood of one carrier that
+       breaks the rotation, fills its buffer and overruns, followed by underruns and a restart. The counters
+       are read over APB once settled.
+   * - ``fullscale``
+     - All carriers at full-scale complex input (0x7FFF8000 and its negative, alternating) on one NCO
+       frequency that passes 45 degrees, so that the carrier sum clips. The generator fails if the sum never
+       reaches ``SUM_CLIP``. Then one carrier alone at 0x7FFF8000.
+   * - ``apb``
+     - The register map and its reset values, read-back patterns, writes of 0 to ``CONTROL``, and errors:
+       writes to read-only registers, reads of unused addresses, misaligned reads and writes, ``DELAY`` values
+       above 256. Errors must change no register, and the core runs on unchanged. An APB reset with a read in
+       its first cycle. A write to an unused address is made, and only its effect on the registers is checked.
+
+Checks in every clock
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Rule
+   * - ``in_ready``, ``out_valid``, ``out_bits`` from clock 0
+     - equal to a candidate of the segment
+   * - ``in_ready`` while ``rst_n`` is low
+     - low at every ``clk`` edge
+   * - ``out_valid``, ``out_bits`` during a core reset
+     - 0 and 4'b0101 from the second ``clk`` edge after ``rst_n`` falls
+   * - egress between a core release and clock 0
+     - 0 and 4'b0101
+   * - ``in_ready`` between its rise and clock 0
+     - high
+   * - rise of ``in_ready`` after a core release
+     - 12 to 20 ``pclk`` cycles after ``rst_n`` rises, or at most 20 after the APB side leaves its reset
+   * - ``out_valid`` after its rise
+     - high until the next core reset
+   * - ``apb_pready`` in an access phase
+     - low while ``presetn`` is low and in the two ``pclk`` cycles after its release, high otherwise
+   * - ``apb_prdata``
+     - zero outside the access phase of a read
+   * - ``apb_pslverr``
+     - as each APB step states
+
+A segment that does not reach its length, a missing tag-0 acceptance within 80 ``pclk`` cycles, an APB access
+that does not complete within 16 cycles, a poll that runs out of tries and the watchdog (50 us) all fail the
+run.
+
+Vector format
+-------------
+
+A vector file is text. Its first line names the generator. All numbers are decimal except word data and
+stream values, which are hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Line
+     - Content
+   * - ``segments N``
+     - number of segments
+   * - ``segment I LENGTH LEADS WORDS CANDIDATES ARRIVAL LATENCY``
+     - segment header. ``ARRIVAL`` and ``LATENCY`` are -1 except in the latency run
+   * - ``lead TAG DATA``
+     - a word offered ahead of the first tag-0 word
+   * - ``word TAG DATA RELEASE``
+     - a word of the source and its release clock
+   * - ``candidate C FROM LABEL`` and values
+     - expected stream from clock ``FROM`` to the end of the segment. Before ``FROM`` it equals candidate 0.
+       Each value is bit 5 ``in_ready``, bit 4 ``out_valid``, bits 3:0 ``out_bits``
+   * - ``reference`` and values
+     - the latency run's stream without the word
+   * - ``script N`` and steps
+     - the steps of the run, in order, then ``end``
+
+.. list-table:: Script steps
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Action
+   * - ``segment S``
+     - source and checker on segment S without a reset
+   * - ``core_reset S``, ``both_reset S``
+     - assert ``rst_n`` (and ``presetn``) and move to segment S (-1: source idle)
+   * - ``release_core N``, ``release_apb N``, ``release_both N P``, ``release_together N P``
+     - release once the reset has been low for N ``clk`` or P ``pclk`` cycles
+   * - ``apb_reset N``
+     - ``presetn`` low for N ``pclk`` cycles
+   * - ``wait_start``, ``wait_clock X``, ``wait_pclk N``
+     - wait for clock 0, for clock X of the segment, or N ``pclk`` cycles
+   * - ``write A D``, ``write_error A D``, ``write_any A D``
+     - APB write, ending without an error, with an error, or either
+   * - ``read A D``, ``read_error A``
+     - APB read that must return D without an error, or end with an error
+   * - ``poll A MASK VALUE TRIES``
+     - read until the masked value equals ``VALUE``
+   * - ``measure FROM TO``, ``figure_throughput``, ``figure_latency``
+     - throughput window and the printed figures
+
+Latency
+-------
+
+The stimulus is the one of the specification. The timer is started by a tag-0 word and every carrier then
+gets zero words, one rotation a frame, all enabled, frequency 0, delay 0. For phases 1 to 14 the full-scale
+word (I = 32767, Q = 0) is accepted at that phase in frame F0 + 2, on the carrier whose place in a rotation
+that fits phases 1 to 14 falls there. A word can be accepted in phase 0 only when it starts the timer, so
+phase 0 is the case in which the starting word itself carries the full-scale value. No word is accepted in
+phase 15.
+
+.. list-table:: Latency by arrival phase (model, pipeline constants above)
+   :header-rows: 1
+
+   * - Phase
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - Clocks
+     - 74
+     - 73
+     - 72
+     - 71
+     - 70
+     - 69
+     - 68
+     - 67
+     - 66
+     - 65
+     - 64
+     - 63
+     - 62
+     - 61
+     - 60
+
+Of these clocks, 16 less the phase are the wait for the read slot, 36 the pipeline and 22 the clocks into the
+first output frame before the first output bit changes.
+
+Regenerating
+------------
+
+``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.6 MB).
+It takes about 15 s. Any change of the coefficients, of the pipeline constants or of the model needs it.

@@ -1,0 +1,769 @@
+#!/usr/bin/env python3
+"""Writes the testbench vectors of every run into tests/cases."""
+
+import argparse
+import itertools
+import math
+import sys
+from dataclasses import dataclass, field, replace
+from pathlib import Path
+
+import numpy as np
+
+try:
+    from . import sdm_model as model
+    from . import sdm_numerics as numerics
+except ImportError:
+    import sdm_model as model
+    import sdm_numerics as numerics
+
+CARRIERS = model.CARRIERS
+FRAME = model.FRAME
+Config = model.Config
+Stimulus = model.Stimulus
+Word = model.Word
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+CORE_RESET_CLOCKS = 64
+APB_RESET_CYCLES = 4
+CLOCKS_PER_PCLK = 10.0 / 0.8889
+# the core takes a committed configuration within this many pclk cycles of the commit
+COMMIT_WINDOW_PCLK = 24
+# the APB copy of a counter lags the core by at most 20 pclk cycles
+COUNTER_LAG = int(math.ceil(21 * CLOCKS_PER_PCLK))
+# clocks simulated beyond a segment's checked length, for counter reads
+TAIL = 700
+
+ID_VALUE = 0x53444D01
+ID, CONTROL, ENABLE = 0x000, 0x004, 0x00C
+UNDERRUN_COUNT, OVERRUN_COUNT, RESYNC_COUNT = 0x050, 0x054, 0x058
+UNUSED = (0x008, 0x05C, 0x060, 0x100, 0x7F0, 0xFFC)
+
+STANDARD_PHASES = (1, 2, 4, 6, 8, 10, 12, 14)
+FIRST_PHASES = (0, 1, 2, 4, 6, 8, 10, 12)
+
+
+def freq_address(carrier):
+    return 0x010 + 4 * carrier
+
+
+def delay_address(carrier):
+    return 0x030 + 4 * carrier
+
+
+def freq_word(megahertz):
+    return int(round(megahertz * 1e6 / 4.5e9 * 2 ** 32)) % 2 ** 32
+
+
+def pack(i_value, q_value):
+    return ((int(i_value) & 0xFFFF) << 16) | (int(q_value) & 0xFFFF)
+
+
+# traffic
+
+class Traffic:
+    """Two complex tones per carrier at baseband, a different pair for every carrier."""
+
+    def __init__(self, seed, amplitude=0.45):
+        generator = np.random.default_rng(seed)
+        self.amplitude = amplitude
+        self.rates = generator.uniform(-0.2, 0.2, size=(CARRIERS, 2))
+        self.phases = generator.uniform(0, 2 * math.pi, size=(CARRIERS, 2))
+        self.weights = generator.uniform(0.3, 1.0, size=(CARRIERS, 2))
+        self.weights /= self.weights.sum(axis=1, keepdims=True)
+
+    def sample(self, carrier, number):
+        angle = 2 * math.pi * self.rates[carrier] * number + self.phases[carrier]
+        value = self.amplitude * 32767 * np.sum(self.weights[carrier] * np.exp(1j * angle))
+        return pack(round(value.real), round(value.imag))
+
+
+class Constant:
+    def __init__(self, data_of_rotation):
+        self.data_of_rotation = data_of_rotation
+
+    def sample(self, carrier, number):
+        return self.data_of_rotation(carrier, number)
+
+
+def rotations(traffic, count, first=0, layout=None, pause=None):
+    """One rotation a frame, rotation r carrying sample first + r of every carrier.
+
+    layout(r) gives the release phase of each carrier in rotation r, and pause(r) an extra release delay.
+    """
+    words = []
+    for rotation in range(count):
+        if layout is not None:
+            phases = layout(rotation)
+        elif rotation == 0:
+            phases = FIRST_PHASES
+        else:
+            phases = STANDARD_PHASES
+        shift = pause(rotation) if pause is not None else 0
+        for carrier in range(CARRIERS):
+            release = FRAME * rotation + phases[carrier] + shift
+            words.append(Word(carrier, traffic.sample(carrier, first + rotation), release))
+    words[0] = replace(words[0], release=0)
+    return words
+
+
+def lead_words(traffic, tags):
+    return [Word(tag, traffic.sample(tag, 5000 + tag), 0) for tag in tags]
+
+
+def workload_config():
+    return Config(enable=0xFF,
+                  freq=tuple(freq_word(megahertz) for megahertz in
+                             (37.5, 96.0, 151.25, 212.0, -48.0, -133.5, 262.5, -201.0)),
+                  delay=(0, 1, 3, 7, 12, 20, 31, 45))
+
+
+# segments and runs
+
+@dataclass
+class Segment:
+    stimulus: Stimulus
+    length: int
+    variants: list = field(default_factory=list)
+    labels: list = field(default_factory=list)
+    reference: Stimulus = None
+    arrival: int = -1
+    latency: int = -1
+    traces: list = field(default_factory=list)
+    reference_trace: object = None
+
+    def run(self):
+        stimuli = [self.stimulus] + self.variants
+        self.traces = [model.simulate(replace(stimulus, length=self.length + TAIL)) for stimulus in stimuli]
+        if self.reference is not None:
+            self.reference_trace = model.simulate(replace(self.reference, length=self.length))
+        return self
+
+    def counter(self, name, clock):
+        """A counter's value at `clock`, which must hold from the lag before it to well after it."""
+        values = {getattr(trace, name)[t] for trace in self.traces
+                  for t in range(max(0, clock - COUNTER_LAG), clock + TAIL // 2)}
+        if len(values) != 1:
+            raise ValueError(f"{name} is not settled around clock {clock}: {sorted(values)}")
+        return values.pop()
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.segments = []
+        self.script = []
+
+    def add(self, segment):
+        self.segments.append(segment.run())
+        return len(self.segments) - 1
+
+    def op(self, *tokens):
+        self.script.append(" ".join(str(token) for token in tokens))
+
+    def write_config(self, config, previous=None, commit=True):
+        if previous is None or config.enable != previous.enable:
+            self.op("write", ENABLE, config.enable)
+        for carrier in range(CARRIERS):
+            if previous is None or config.freq[carrier] != previous.freq[carrier]:
+                self.op("write", freq_address(carrier), config.freq[carrier])
+            if previous is None or config.delay[carrier] != previous.delay[carrier]:
+                self.op("write", delay_address(carrier), config.delay[carrier])
+        if commit:
+            self.op("write", CONTROL, 1)
+
+    def start(self, index, config, wait=True):
+        """Run start: APB out of reset, configuration committed while the core is held, core released."""
+        self.op("segment", index)
+        self.op("release_apb", APB_RESET_CYCLES)
+        self.op("read", ID, ID_VALUE)
+        if config != model.DEFAULT_CONFIG:
+            self.write_config(config, model.DEFAULT_CONFIG)
+            self.op("read", CONTROL, 1)
+        self.op("release_core", CORE_RESET_CLOCKS)
+        if wait:
+            self.op("wait_start")
+            self.op("poll", CONTROL, 1, 0, 40)
+
+    def restart(self, index, *steps):
+        """Core reset alone, with APB steps while it is held, then the start of segment `index`."""
+        self.op("core_reset", index)
+        for step in steps:
+            self.op(*step)
+        self.op("release_core", CORE_RESET_CLOCKS)
+        self.op("wait_start")
+
+    def counters(self, index, clock):
+        segment = self.segments[index]
+        self.op("wait_clock", clock)
+        self.op("read", UNDERRUN_COUNT, segment.counter("underrun", clock))
+        self.op("read", OVERRUN_COUNT, segment.counter("overrun", clock))
+        self.op("read", RESYNC_COUNT, segment.counter("resync", clock))
+
+    def end_segment(self, index):
+        self.op("wait_clock", self.segments[index].length - 1)
+
+    def render(self):
+        lines = [f"// generated by model/make_vectors.py, run {self.name}, do not edit"]
+        lines.append(f"segments {len(self.segments)}")
+        for index, segment in enumerate(self.segments):
+            lines.append(f"segment {index} {segment.length} {len(segment.stimulus.lead)} "
+                         f"{len(segment.stimulus.words)} {len(segment.traces)} {segment.arrival} {segment.latency}")
+            for word in segment.stimulus.lead:
+                lines.append(f"lead {word.tag} {word.data:08x}")
+            for word in segment.stimulus.words:
+                lines.append(f"word {word.tag} {word.data:08x} {word.release}")
+            labels = segment.labels or ["exact"]
+            base = None
+            for number, trace in enumerate(segment.traces):
+                stream = [trace.port_byte(t) for t in range(segment.length)]
+                start = 0
+                if base is None:
+                    base = stream
+                else:
+                    start = next((t for t in range(segment.length) if stream[t] != base[t]), segment.length)
+                lines.append(f"candidate {number} {start} {labels[number]}")
+                lines.extend(hex_lines(stream[start:]))
+            if segment.reference is not None:
+                lines.append("reference")
+                lines.extend(hex_lines([segment.reference_trace.port_byte(t) for t in range(segment.length)]))
+        lines.append(f"script {len(self.script)}")
+        lines.extend(self.script)
+        lines.append("end")
+        return "\n".join(lines) + "\n"
+
+
+def hex_lines(stream, width=32):
+    return [" ".join(f"{value:02x}" for value in stream[start:start + width])
+            for start in range(0, len(stream), width)]
+
+
+def commit_frames(clock, window=COMMIT_WINDOW_PCLK):
+    """Frames whose slot can be the first to use a configuration committed after `clock`."""
+    first = clock // FRAME + 1
+    last = int(clock + (window + 4) * CLOCKS_PER_PCLK) // FRAME + 1
+    return list(range(first, last + 1))
+
+
+def candidates(base, changes, keep=True):
+    """Stimuli for every combination of effect frames of the given (config, frames) changes."""
+    stimuli, labels = [], []
+    if keep:
+        stimuli.append(base)
+        labels.append("unchanged")
+    for frames in itertools.product(*(frame_list for _, frame_list in changes)):
+        if list(frames) != sorted(frames) or len(set(frames)) != len(frames):
+            continue
+        combined = list(base.changes) + [(frame, config) for (config, _), frame in zip(changes, frames)]
+        stimuli.append(replace(base, changes=combined))
+        labels.append("frame_" + "_".join(str(frame) for frame in frames))
+    return stimuli, labels
+
+
+def candidate_segment(stimuli, labels, length):
+    return Segment(stimuli[0], length, variants=stimuli[1:], labels=labels)
+
+
+# runs
+
+def case_workload():
+    case = Case("workload")
+    config = workload_config()
+    length = 3200
+    words = rotations(Traffic(11), (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    case.start(index, config, wait=False)
+    case.op("wait_start")
+    case.op("measure", FRAME + model.EGRESS_OFFSET, length)
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.counters(index, length - 1)
+    case.op("figure_throughput")
+    return case
+
+
+def case_latency():
+    case = Case("latency")
+    table = model.latency_table()
+    worst = max(table, key=table.get)
+    for number, phase in enumerate(sorted({0, 1, 5, 9, 14, worst})):
+        word_frame = 0 if phase == 0 else 2
+        marked = model.latency_stimulus(phase, True, word_frame)
+        plain = model.latency_stimulus(phase, False, word_frame)
+        arrival = FRAME * word_frame + phase
+        length = arrival + table[phase] + 8
+        index = case.add(Segment(marked, length, reference=plain, arrival=arrival, latency=table[phase]))
+        if number == 0:
+            case.start(index, marked.config)
+        else:
+            case.restart(index)
+        case.end_segment(index)
+    case.op("figure_latency")
+    return case
+
+
+def case_resets():
+    case = Case("resets")
+    traffic = Traffic(23)
+    base = Config(enable=0xFF, freq=workload_config().freq, delay=(0, 0, 1, 1, 2, 2, 3, 3))
+    other = replace(base, enable=0xDB, freq=base.freq[:2] + (freq_word(120.0),) + base.freq[3:],
+                    delay=(0, 2, 1, 1, 2, 2, 0, 3))
+    stepped = Config(enable=0xFF, delay=(0, 0, 1, 1, 2, 2, 3, 3))
+    default = model.DEFAULT_CONFIG
+
+    def segment(config, length, lead=(), first=0):
+        words = rotations(traffic, (length + TAIL) // FRAME + 2, first=first)
+        return case.add(Segment(Stimulus(words, config, length, lead=lead_words(traffic, lead)), length))
+
+    # both resets at their minimum lengths from the start, default configuration
+    first = segment(default, 120, lead=(6, 7))
+    case.op("segment", first)
+    case.op("release_both", CORE_RESET_CLOCKS, APB_RESET_CYCLES)
+    case.op("read", ID, ID_VALUE)
+    case.op("wait_start")
+    case.end_segment(first)
+
+    # core reset alone with one commit while it is held
+    odd = segment(base, 800, lead=(2, 3, 4, 5, 6, 7), first=30)
+    case.op("core_reset", odd)
+    case.write_config(base, default)
+    case.op("read", CONTROL, 1)
+    case.op("release_core", CORE_RESET_CLOCKS)
+    case.op("wait_start")
+    case.op("poll", CONTROL, 1, 0, 40)
+
+    # APB reset alone in mid-traffic after an odd number of commits, with an access in its first cycle
+    case.op("wait_clock", 200)
+    case.op("apb_reset", APB_RESET_CYCLES)
+    case.op("read", ID, ID_VALUE)
+    case.op("read", ENABLE, 0)
+    case.op("read", freq_address(2), 0)
+    case.op("read", delay_address(7), 0)
+    case.op("read", CONTROL, 0)
+    case.counters(odd, 600)
+    case.write_config(other, default, commit=False)
+    case.end_segment(odd)
+
+    # core reset alone with two commits while it is held
+    even = segment(other, 700, lead=(1,), first=60)
+    case.restart(even, ("write", CONTROL, 1), ("write", CONTROL, 1), ("read", CONTROL, 1))
+    case.op("poll", CONTROL, 1, 0, 40)
+
+    # APB reset alone after an even number of commits, the core keeps its configuration
+    case.op("wait_clock", 150)
+    case.op("apb_reset", APB_RESET_CYCLES)
+    case.op("read", ID, ID_VALUE)
+    case.op("read", ENABLE, 0)
+    case.write_config(stepped, default, commit=False)
+    case.counters(even, 600)
+    case.end_segment(even)
+
+    # core reset at every frame phase, the source resuming in mid-rotation
+    for phase in range(FRAME):
+        length = 6 * FRAME + phase
+        index = segment(stepped, length, lead=tuple(range(1 + phase % 7, CARRIERS)), first=100 + 10 * phase)
+        if phase == 0:
+            case.restart(index, ("write", CONTROL, 1))
+            case.op("poll", CONTROL, 1, 0, 40)
+        else:
+            case.restart(index)
+        case.end_segment(index)
+
+    # both resets together in mid-traffic at their minimum lengths
+    together = segment(default, 150, lead=(4, 5, 6, 7), first=300)
+    case.op("both_reset", together)
+    case.op("release_both", CORE_RESET_CLOCKS, APB_RESET_CYCLES)
+    case.op("read", ID, ID_VALUE)
+    case.op("wait_start")
+    case.op("read", ENABLE, 0)
+    case.end_segment(together)
+
+    # both released in the same clock
+    same = segment(default, 100, lead=(7,), first=400)
+    case.op("both_reset", same)
+    case.op("release_together", CORE_RESET_CLOCKS, APB_RESET_CYCLES)
+    case.op("wait_start")
+    case.end_segment(same)
+    return case
+
+
+def case_exchange():
+    """Core resets in every pclk cycle of a commit exchange, and a commit during the start-up exchange."""
+    case = Case("exchange")
+    traffic = Traffic(31)
+    configs = (Config(enable=0x0F), Config(enable=0xF0))
+    length = 96
+
+    def words(count, first):
+        return rotations(traffic, count, first=first)
+
+    current = configs[0]
+    index = case.add(Segment(Stimulus(words((length + TAIL) // FRAME + 2, 0), current, length), length))
+    case.start(index, current)
+    for cycle in range(20):
+        following = configs[(cycle + 1) % 2]
+        case.op("write", ENABLE, following.enable)
+        case.end_segment(index)
+        case.op("write", CONTROL, 1)
+        case.op("wait_pclk", cycle)
+        stimulus = Stimulus(words((length + TAIL) // FRAME + 2, 50 * (cycle + 1)), following, length,
+                            lead=lead_words(traffic, (5, 6, 7)[cycle % 3:]))
+        index = case.add(Segment(stimulus, length))
+        case.restart(index)
+        case.op("poll", CONTROL, 1, 0, 40)
+        current = following
+
+    # a commit during the start-up exchange is taken in a second exchange
+    following = configs[0] if current == configs[1] else configs[1]
+    case.op("write", ENABLE, following.enable)
+    case.end_segment(index)
+    frames = list(range(1, commit_frames(0)[-1] + 2))
+    length = frames[-1] * FRAME + model.EGRESS_OFFSET + 64
+    base = Stimulus(words((length + TAIL) // FRAME + 2, 2000), current, length)
+    stimuli, labels = candidates(base, [(following, frames)])
+    stimuli[0] = replace(base, config=following)
+    labels[0] = "taken_at_start"
+    index = case.add(candidate_segment(stimuli, labels, length))
+    case.op("core_reset", index)
+    case.op("release_core", CORE_RESET_CLOCKS)
+    case.op("wait_pclk", 6)
+    case.op("write", CONTROL, 1)
+    case.op("read", CONTROL, 1)
+    case.op("wait_start")
+    case.op("poll", CONTROL, 1, 0, 60)
+    case.end_segment(index)
+
+    # a second commit while the first one is being taken
+    current = following
+    first_change, second_change = Config(enable=0x33), Config(enable=0xCC)
+    commit_clock = 100
+    first_frames, second_frames = commit_frames(commit_clock), commit_frames(commit_clock + 60)
+    length = second_frames[-1] * FRAME + model.EGRESS_OFFSET + 64
+    base = Stimulus(words((length + TAIL) // FRAME + 2, 3000), current, length, lead=lead_words(traffic, (6,)))
+    both, both_labels = candidates(base, [(first_change, first_frames), (second_change, second_frames)], keep=False)
+    last, last_labels = candidates(base, [(second_change, second_frames)], keep=False)
+    index = case.add(candidate_segment(both + last, both_labels + ["second_only_" + label for label in last_labels],
+                                       length))
+    case.restart(index)
+    case.op("write", ENABLE, first_change.enable)
+    case.op("wait_clock", commit_clock)
+    case.op("write", CONTROL, 1)
+    case.op("write", ENABLE, second_change.enable)
+    case.op("write", CONTROL, 1)
+    case.op("read", CONTROL, 1)
+    case.op("poll", CONTROL, 1, 0, 60)
+    case.end_segment(index)
+    return case
+
+
+def case_apb_resets():
+    """APB resets in every pclk cycle of a commit exchange and during the start-up exchange."""
+    case = Case("apb_resets")
+    traffic = Traffic(37)
+    kept, committed = Config(enable=0x3C), Config(enable=0xC3)
+    default = model.DEFAULT_CONFIG
+    commit_clock = 100
+    frames = commit_frames(commit_clock)
+    length = frames[-1] * FRAME + model.EGRESS_OFFSET + 64
+
+    def stimulus(config, first, lead=()):
+        return Stimulus(rotations(traffic, (length + TAIL) // FRAME + 2, first=first), config, length,
+                        lead=lead_words(traffic, lead))
+
+    for cycle in range(14):
+        stimuli, labels = candidates(stimulus(kept, 40 * cycle, (6, 7)), [(committed, frames)])
+        index = case.add(candidate_segment(stimuli, labels, length))
+        if cycle == 0:
+            case.start(index, kept)
+        else:
+            case.restart(index, ("write", ENABLE, kept.enable), ("write", CONTROL, 1))
+            case.op("poll", CONTROL, 1, 0, 40)
+        case.op("write", ENABLE, committed.enable)
+        case.op("wait_clock", commit_clock)
+        case.op("write", CONTROL, 1)
+        case.op("wait_pclk", cycle)
+        case.op("apb_reset", APB_RESET_CYCLES)
+        case.op("read", ENABLE, 0)
+        case.op("read", CONTROL, 0)
+        case.end_segment(index)
+
+    # APB reset during the start-up exchange, in_ready still rises
+    short = 120
+    for cycle in range(0, 18, 3):
+        base = Stimulus(rotations(traffic, (short + TAIL) // FRAME + 2, first=900 + 40 * cycle), kept, short,
+                        lead=lead_words(traffic, (3,)))
+        index = case.add(Segment(base, short, variants=[replace(base, config=default)],
+                                 labels=["taken_before_reset", "defaults"]))
+        case.op("core_reset", index)
+        case.op("write", ENABLE, kept.enable)
+        case.op("write", CONTROL, 1)
+        case.op("release_core", CORE_RESET_CLOCKS)
+        case.op("wait_pclk", cycle)
+        case.op("apb_reset", APB_RESET_CYCLES)
+        case.op("wait_start")
+        case.op("read", ENABLE, 0)
+        case.end_segment(index)
+    return case
+
+
+def case_carriers():
+    case = Case("carriers")
+    traffic = Traffic(41)
+    config = workload_config()
+    alone = replace(config, enable=0x04, delay=(0,) * CARRIERS)
+    length = 300
+    index = case.add(Segment(Stimulus(rotations(traffic, (length + TAIL) // FRAME + 2), alone, length), length))
+    case.start(index, alone)
+    case.end_segment(index)
+
+    # carrier 5 disabled and enabled again in mid-traffic
+    full = replace(alone, enable=0xFF)
+    without = replace(full, enable=0xDF)
+    disable_clock, enable_clock = 150, 600
+    first_frames, second_frames = commit_frames(disable_clock), commit_frames(enable_clock)
+    length = second_frames[-1] * FRAME + model.EGRESS_OFFSET + 64
+    base = Stimulus(rotations(traffic, (length + TAIL) // FRAME + 2, first=100), full, length,
+                    lead=lead_words(traffic, (2, 3)))
+    stimuli, labels = candidates(base, [(without, first_frames), (full, second_frames)], keep=False)
+    index = case.add(candidate_segment(stimuli, labels, length))
+    case.restart(index, ("write", ENABLE, full.enable), ("write", CONTROL, 1))
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.op("write", ENABLE, without.enable)
+    case.op("wait_clock", disable_clock)
+    case.op("write", CONTROL, 1)
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.op("write", ENABLE, full.enable)
+    case.op("wait_clock", enable_clock)
+    case.op("write", CONTROL, 1)
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.end_segment(index)
+    return case
+
+
+def case_phases():
+    """Words offered at every frame phase, including the two in which in_ready is low."""
+    case = Case("phases")
+    traffic = Traffic(43)
+    config = replace(workload_config(), delay=(2,) * CARRIERS)
+    length = 48 * FRAME + model.EGRESS_OFFSET + 64
+
+    def layout(rotation):
+        if rotation == 0:
+            return FIRST_PHASES
+        start = rotation % FRAME
+        if rotation < 24:
+            return tuple(start + carrier for carrier in range(CARRIERS))
+        return tuple(start + 2 * carrier for carrier in range(CARRIERS))
+
+    words = rotations(traffic, (length + TAIL) // FRAME + 2, layout=layout)
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    case.start(index, config)
+    case.counters(index, length - 1)
+    return case
+
+
+def case_delays():
+    case = Case("delays")
+    traffic = Traffic(47)
+    freq = workload_config().freq
+    longest = Config(enable=0xFF, freq=freq, delay=(256, 256, 255, 128, 1, 256, 17, 256))
+    length = 268 * FRAME + model.EGRESS_OFFSET + 64
+
+    def layout(rotation):
+        if rotation == 0:
+            return FIRST_PHASES
+        start = 1 + (5 * rotation) % 14
+        return tuple(start + carrier for carrier in range(CARRIERS))
+
+    def early(rotation):
+        return FRAME * (258 - rotation) if 258 <= rotation < 264 else 0
+
+    words = rotations(traffic, (length + TAIL) // FRAME + 2, layout=layout, pause=early)
+    index = case.add(Segment(Stimulus(words, longest, length), length))
+    case.start(index, longest)
+    case.counters(index, length - 1)
+
+    # a decrease, then an increase in its own segment
+    previous = longest
+    for number, (before, after, clock) in enumerate((((40,) * 8, (30, 30, 30, 30, 40, 40, 40, 40), 800),
+                                                     ((20,) * 8, (20, 20, 20, 20, 50, 50, 50, 50), 640))):
+        start_config = replace(longest, delay=before)
+        changed = replace(longest, delay=after)
+        frames = commit_frames(clock)
+        length = frames[-1] * FRAME + model.EGRESS_OFFSET + 64
+        base = Stimulus(rotations(traffic, (length + TAIL) // FRAME + 2, first=500 * (number + 1)), start_config,
+                        length, lead=lead_words(traffic, (4, 5, 6, 7)))
+        stimuli, labels = candidates(base, [(changed, frames)])
+        index = case.add(candidate_segment(stimuli, labels, length))
+        steps = [("write", delay_address(c), start_config.delay[c]) for c in range(CARRIERS)
+                 if start_config.delay[c] != previous.delay[c]]
+        case.restart(index, *steps, ("write", CONTROL, 1))
+        case.op("poll", CONTROL, 1, 0, 40)
+        for carrier in range(CARRIERS):
+            if changed.delay[carrier] != start_config.delay[carrier]:
+                case.op("write", delay_address(carrier), changed.delay[carrier])
+        case.op("wait_clock", clock)
+        case.op("write", CONTROL, 1)
+        case.op("poll", CONTROL, 1, 0, 40)
+        case.counters(index, length - 1)
+        previous = changed
+    return case
+
+
+def case_errors():
+    case = Case("errors")
+    traffic = Traffic(53)
+    config = replace(workload_config(), delay=(1,) * CARRIERS)
+
+    # a short stall that the source makes up, then a pause that it does not
+    def pause(rotation):
+        if 10 <= rotation < 12:
+            return FRAME * (12 - rotation)
+        return 6 * FRAME if rotation >= 25 else 0
+
+    length = 56 * FRAME + model.EGRESS_OFFSET + 64
+    words = rotations(traffic, (length + TAIL) // FRAME + 2, pause=pause)
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    case.start(index, config)
+    case.counters(index, length - 1)
+
+    # a flood of one carrier breaks the rotation, fills its buffer and overruns
+    flood_config = replace(config, delay=(20,) * CARRIERS)
+    length = 64 * FRAME + model.EGRESS_OFFSET + 64
+    count = (length + TAIL) // FRAME + 2
+    normal = rotations(traffic, count, first=700)
+    flood = [Word(3, traffic.sample(3, 2000 + number), 4 * FRAME) for number in range(300)]
+    resumed = [replace(word, release=word.release) for word in normal[4 * CARRIERS:]]
+    words = normal[:4 * CARRIERS] + flood + resumed
+    index = case.add(Segment(Stimulus(words, flood_config, length, lead=lead_words(traffic, (1, 2))), length))
+    steps = [("write", delay_address(c), flood_config.delay[c]) for c in range(CARRIERS)]
+    case.restart(index, *steps, ("write", CONTROL, 1))
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.counters(index, length - 1)
+    case.end_segment(index)
+    return case
+
+
+def case_fullscale():
+    case = Case("fullscale")
+    positive, negative = 0x7FFF8000, 0x80007FFF
+    forty_five = 1 << 24
+
+    def alternating(carrier, number):
+        return positive if (number // 6) % 2 == 0 else negative
+
+    config = Config(enable=0xFF, freq=(forty_five,) * CARRIERS)
+    length = 40 * FRAME + model.EGRESS_OFFSET + 64
+    words = rotations(Constant(alternating), (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    check_clipped(case.segments[index])
+    case.start(index, config)
+    case.end_segment(index)
+
+    # one carrier at full-scale complex input through 45 degrees
+    single = replace(config, enable=0x01)
+    length = 24 * FRAME + model.EGRESS_OFFSET + 64
+    words = rotations(Constant(lambda carrier, number: positive), (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, single, length, lead=lead_words(Traffic(59), (7,))), length))
+    case.restart(index, ("write", ENABLE, single.enable), ("write", CONTROL, 1))
+    case.end_segment(index)
+    return case
+
+
+def check_clipped(segment):
+    trace = segment.traces[0]
+    frames = len(trace.feeds)
+    outputs = model.tile_outputs(segment.stimulus, trace.feeds, frames)
+    total = numerics.carrier_sum(outputs, clip=1 << 20)
+    if np.abs(total).max() <= numerics.constants()["SUM_CLIP"]:
+        raise ValueError("the full-scale run never reaches the sum clip")
+
+
+def case_apb():
+    case = Case("apb")
+    traffic = Traffic(61)
+    config = replace(workload_config(), delay=(5, 0, 3, 9, 1, 0, 2, 7))
+    length = 2600
+    words = rotations(traffic, (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    case.start(index, config)
+
+    # register map
+    case.op("read", ID, ID_VALUE)
+    case.op("read", CONTROL, 0)
+    case.op("read", ENABLE, config.enable)
+    for carrier in range(CARRIERS):
+        case.op("read", freq_address(carrier), config.freq[carrier])
+        case.op("read", delay_address(carrier), config.delay[carrier])
+    for register in (UNDERRUN_COUNT, OVERRUN_COUNT, RESYNC_COUNT):
+        case.op("read", register, 0)
+    for pattern in (0xA5A5A5A5, 0x5A5A5A5A):
+        case.op("write", freq_address(5), pattern)
+        case.op("read", freq_address(5), pattern)
+    case.op("write", freq_address(5), config.freq[5])
+    case.op("write", ENABLE, 0x5A)
+    case.op("read", ENABLE, 0x5A)
+    case.op("write", ENABLE, config.enable)
+    case.op("write", CONTROL, 0)
+    case.op("read", CONTROL, 0)
+
+    # errors change nothing
+    case.op("write_error", ID, 0)
+    case.op("read", ID, ID_VALUE)
+    for register in (UNDERRUN_COUNT, OVERRUN_COUNT, RESYNC_COUNT):
+        case.op("write_error", register, 5)
+        case.op("read", register, 0)
+    for address in UNUSED:
+        case.op("read_error", address)
+    for address in (0x008, 0xFFC):
+        case.op("write_any", address, 0xFFFFFFFF)
+    for address in (0x001, 0x002, 0x003, 0x00D, 0x013):
+        case.op("read_error", address)
+    case.op("write_error", ENABLE + 1, 0)
+    case.op("write_error", delay_address(1) + 1, 5)
+    case.op("write_error", freq_address(2) + 2, 0x1234)
+    case.op("read", ENABLE, config.enable)
+    case.op("read", delay_address(1), config.delay[1])
+    case.op("read", freq_address(2), config.freq[2])
+    for value in (257, 0x1FF, 0x10000, 0xFFFFFFFF):
+        case.op("write_error", delay_address(3), value)
+    case.op("read", delay_address(3), config.delay[3])
+    case.op("write", delay_address(3), 256)
+    case.op("read", delay_address(3), 256)
+    case.op("write", delay_address(3), config.delay[3])
+    case.op("read", CONTROL, 0)
+
+    # APB reset with an access in its first cycle, the core keeps running
+    case.op("apb_reset", APB_RESET_CYCLES)
+    case.op("read", ID, ID_VALUE)
+    case.op("read", ENABLE, 0)
+    case.op("read", delay_address(3), 0)
+    case.op("read_error", 0x008)
+    case.end_segment(index)
+    return case
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args(argv)
+    builders = {name[len("case_"):]: builder for name, builder in globals().items() if name.startswith("case_")}
+    chosen = arguments.runs or list(builders)
+    unknown = [name for name in chosen if name not in builders]
+    if unknown:
+        print(f"unknown run {', '.join(unknown)}", file=sys.stderr)
+        return 1
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in chosen:
+        case = builders[name]()
+        path = CASES / f"{name}.vec"
+        path.write_text(case.render())
+        clocks = sum(segment.length for segment in case.segments)
+        print(f"tests/cases/{name}.vec: {len(case.segments)} segments, {clocks} checked clocks, "
+              f"{sum(len(segment.traces) for segment in case.segments)} candidates, {len(case.script)} steps, "
+              f"{path.stat().st_size // 1024} KiB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
