@@ -124,7 +124,8 @@ Ingress behaviour
 
 ``in_ready`` is high in a clock only when all of these hold:
 
-- the core is out of reset and its start-up configuration exchange has completed;
+- the core is out of reset and its start-up configuration exchange has completed (``in_ready`` falls as soon as
+  ``rst_n`` falls, without waiting for a clock edge);
 - the frame timer is not running, or its phase is neither 15 nor 0;
 - the carrier whose tag is expected next has room for one more sample, counting the word that is still in the
   ingress register. The expected tag is the tag after that of the last accepted word (tag 0 before the timer
@@ -154,7 +155,8 @@ tag-0 word starts the timer and is stored.
 Egress behaviour
 ----------------
 
-During a core reset, and from its release until the first decision, ``out_valid`` is low and ``out_bits`` is
+From the moment ``rst_n`` falls, and from its release until the first decision, ``out_valid`` is low and
+``out_bits`` is
 4'b0101 (time order +1, -1, +1, -1, which has no DC and lies at the Nyquist frequency). Once ``out_valid``
 rises it stays high in every clock until the next core reset.
 
@@ -163,8 +165,9 @@ APB slave
 
 The slave follows APB with zero wait states. ``apb_pready`` is high in every access phase, except while the
 APB side is in reset (``presetn`` low, and the two ``pclk`` cycles after its release), when it is low and no
-transfer completes. Reads of unused addresses, writes to read-only registers, addresses with bits 1:0 not
-zero and ``DELAY`` values above 256 complete with ``apb_pslverr`` high, and change no register.
+transfer completes. Reads and writes of unused addresses, writes to read-only registers, addresses with
+bits 1:0 not zero and writes to ``DELAY`` of a 32-bit value above 256 complete with ``apb_pslverr`` high, and
+change no register.
 ``apb_prdata`` is zero except in the access phase of a read.
 
 .. list-table:: Registers
@@ -263,8 +266,11 @@ Reset timing
      - registers to their defaults, exchange abandoned; core keeps its configuration and keeps running
 
 After ``rst_n`` rises, ``in_ready`` rises once the start-up exchange has completed. With both clocks running
-and the APB side out of reset, that takes between 12 and 20 ``pclk`` cycles (the exact clock depends on the
-phase of the two clocks).
+and the APB side out of reset and idle, that takes 2.6 to 3.8 ``pclk`` cycles (26 to 38 ns), depending on the
+phase of the two clocks and on how the synchronizers resolve. The core raises its request at the fifth ``clk``
+edge after the release, the acknowledge rises at the third ``pclk`` edge after the request, and ``in_ready``
+rises at the fourth ``clk`` edge after the acknowledge. When ``presetn`` is released later than ``rst_n``,
+``in_ready`` rises within 6 ``pclk`` cycles of the ``presetn`` release.
 
 Tile ports
 ----------

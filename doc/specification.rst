@@ -74,7 +74,8 @@ Storage and flow control
 
 Each carrier stores up to 257 unread samples: 256 in its SRAM and one in its own hold register. A word
 whose SRAM address still holds the sample that the next slot reads waits in the hold register, and is
-written into the SRAM in phase 1, the clock after that slot. This gives the full delay range of 256 samples
+written into the SRAM in phase 1, the clock after that slot. The hold register serves only that case, so a
+carrier whose next slot reads no stored sample (before its reads begin) stores at most 256. This gives the full delay range of 256 samples
 to a source that runs one frame ahead of the slot.
 
 ``in_ready`` is low in the two clocks whose accepted word would be written in the slot (phase 15) or
@@ -353,7 +354,10 @@ synchronizer, the tile's reset pipeline and three ``pclk`` periods, so the APB s
 reset. ``presetn`` low for at least 4 ``pclk`` cycles (40 ns), which the core side sees in the same way.
 
 A core reset alone returns the datapath, the delay buffers and the modulator to their start state, holds
-``in_ready`` and ``out_valid`` low and drives the idle pattern on ``out_bits``. The APB registers keep their
+``in_ready`` and ``out_valid`` low and drives the idle pattern on ``out_bits``. These three outputs take their
+reset values as soon as ``rst_n`` falls, through the asynchronous assertion of the reset synchronizers, so no
+transfer is accepted at the first clock edge of a reset. The egress has its own reset synchronizer at the
+east edge for this reason. The APB registers keep their
 values. After the release the core pulls the whole configuration from the APB side, and raises
 ``in_ready`` only when that exchange has completed.
 

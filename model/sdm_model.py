@@ -17,7 +17,7 @@ except ImportError:
 
 # pipeline constants of the RTL
 FEED_LATENCY = 5
-TILE_LATENCY = 24
+TILE_LATENCY = 9
 SUM_LATENCY = 3
 MODULATOR_LATENCY = 4
 
