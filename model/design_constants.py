@@ -22,12 +22,16 @@ def package_text(half, loop):
         "package sdm_coefficients_pkg;",
         "",
         "  localparam int FIR_TAPS = 31;",
-        "  localparam logic signed [15:0] FIR_COEFF [0:15] = '{",
+        "",
+        "  // a function rather than an array parameter, which Icarus cannot read",
+        "  function automatic logic signed [15:0] fir_coeff(input int index);",
+        "    case (index)",
     ]
     for index, value in enumerate(half):
         literal = f"-16'sd{-value}" if value < 0 else f"16'sd{value}"
-        lines.append(f"    {literal}{',' if index < 15 else ''}")
-    lines += ["  };", "", f"  localparam int LOOP_FEEDBACK = {loop_design.FEEDBACK};"]
+        lines.append(f"      {index}: fir_coeff = {literal};")
+    lines += ["      default: fir_coeff = 16'sd0;", "    endcase", "  endfunction", "",
+              f"  localparam int LOOP_FEEDBACK = {loop_design.FEEDBACK};"]
     for index, value in enumerate(loop["integers"], 1):
         lines.append(f"  localparam longint LOOP_A{index} = {value};")
     for index, value in enumerate(loop["widths"], 1):

@@ -50,15 +50,17 @@ def load_constants(path=PACKAGE):
         if match:
             scalars[match.group(1)] = int(match.group(2))
             continue
-        if re.fullmatch(r"localparam logic signed \[15:0\] FIR_COEFF \[0:15\] = '\{", stripped):
+        if stripped == "function automatic logic signed [15:0] fir_coeff(input int index);":
             in_array = True
             continue
-        match = re.fullmatch(r"(-?)16'sd(\d+),?", stripped)
-        if in_array and match:
-            value = int(match.group(2))
-            coefficients.append(-value if match.group(1) else value)
+        match = re.fullmatch(r"(\d+): fir_coeff = (-?)16'sd(\d+);", stripped)
+        if in_array and match and int(match.group(1)) == len(coefficients):
+            value = int(match.group(3))
+            coefficients.append(-value if match.group(2) else value)
             continue
-        if in_array and stripped == "};":
+        if in_array and stripped in ("case (index)", "default: fir_coeff = 16'sd0;", "endcase"):
+            continue
+        if in_array and stripped == "endfunction":
             in_array = False
             continue
         raise ValueError(f"{path}:{number}: unexpected line: {stripped}")

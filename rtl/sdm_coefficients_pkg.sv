@@ -2,24 +2,29 @@
 package sdm_coefficients_pkg;
 
   localparam int FIR_TAPS = 31;
-  localparam logic signed [15:0] FIR_COEFF [0:15] = '{
-    16'sd67,
-    16'sd146,
-    -16'sd105,
-    -16'sd495,
-    16'sd2,
-    16'sd1086,
-    16'sd422,
-    -16'sd1901,
-    -16'sd1478,
-    16'sd2745,
-    16'sd3633,
-    -16'sd3210,
-    -16'sd8195,
-    16'sd1630,
-    16'sd22038,
-    16'sd32766
-  };
+
+  // a function rather than an array parameter, which Icarus cannot read
+  function automatic logic signed [15:0] fir_coeff(input int index);
+    case (index)
+      0: fir_coeff = 16'sd67;
+      1: fir_coeff = 16'sd146;
+      2: fir_coeff = -16'sd105;
+      3: fir_coeff = -16'sd495;
+      4: fir_coeff = 16'sd2;
+      5: fir_coeff = 16'sd1086;
+      6: fir_coeff = 16'sd422;
+      7: fir_coeff = -16'sd1901;
+      8: fir_coeff = -16'sd1478;
+      9: fir_coeff = 16'sd2745;
+      10: fir_coeff = 16'sd3633;
+      11: fir_coeff = -16'sd3210;
+      12: fir_coeff = -16'sd8195;
+      13: fir_coeff = 16'sd1630;
+      14: fir_coeff = 16'sd22038;
+      15: fir_coeff = 16'sd32766;
+      default: fir_coeff = 16'sd0;
+    endcase
+  endfunction
 
   localparam int LOOP_FEEDBACK = 65536;
   localparam longint LOOP_A1 = 17;

@@ -136,7 +136,7 @@ module sdm_interpolator
     coefficient_next = '0;
     for (int phase = 0; phase < 16; phase++) begin
       first = first | ({16{frame_phase[phase]}} & sources[first_source(phase)]);
-      coefficient_next = coefficient_next | ({16{frame_phase[phase]}} & FIR_COEFF[tap(phase)]);
+      coefficient_next = coefficient_next | ({16{frame_phase[phase]}} & fir_coeff(tap(phase)));
       if (phase < 15) begin
         second = second | ({16{frame_phase[phase]}} & sources[second_source(phase)]);
       end
