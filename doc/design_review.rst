@@ -42,7 +42,7 @@ Findings on the first plan
      - serious
      - Four-phase level handshake started by the core, committed copy frozen until the request falls, each
        side abandons on the other side's reset.
-     - ``+test=resets``; ``+test=config``
+     - ``+test=resets``; ``+test=exchange``
    * - 5
      - A word accepted just before the read slot is written in the slot, a read and a write on one
        single-port SRAM.
@@ -102,7 +102,7 @@ Findings on the second review
      - serious
      - The core keeps a "configuration needed" flag, set by its reset and cleared by a completed exchange,
        and starts an exchange whenever the flag is set and the APB side is out of reset.
-     - ``+test=resets``
+     - ``+test=apb_resets``
    * - 13
      - After a pause of the source, every later sample arrives after its slot and is replaced by zero until
        the next core reset.

@@ -67,7 +67,7 @@ delays therefore leave aligned by sample number, whatever their arrival order.
 The value fed to the tile is sample k if k >= 0 and sample k is stored. It is zero otherwise. A slot in
 which k >= 0 and sample k is not stored is an underrun of that carrier. A sample is not stored when it has
 not been written yet, or when a delay increase asks for a sample that a later word has already replaced.
-Underruns are counted (``UNDERRUN_COUNT``).
+Underruns are counted (``UNDERRUN_COUNT``), one for each carrier in each slot, disabled carriers included.
 
 Storage and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,7 +83,10 @@ together with the hold register's write (phase 0). The ingress can therefore tak
 against the 8 that the carriers need.
 
 ``in_ready`` is also low while the carrier whose tag is expected next (the tag after that of the last
-accepted word) has no room, counting the word still in the ingress register. The source is therefore
+accepted word) has no room, counting the word still in the ingress register. Word number n of a carrier
+has room if n < 256, or if n - 256 is at most K, the sample number that the carrier's next slot reads. It
+goes to the hold register when n - 256 equals K. A dropped word still moves the expected tag to the tag after
+its own. The source is therefore
 stalled, and never loses an accepted word, as long as it keeps the rotation. A word that breaks the
 rotation is stored by its own tag if its carrier has room. Otherwise it is dropped and counted
 (``OVERRUN_COUNT``).
@@ -93,10 +96,11 @@ Resynchronization
 
 A source that pauses falls behind the read slots for good, because it resumes at the same rate as the
 reads. When at least one carrier underruns in each of 4 consecutive read slots, the ingress restarts its
-numbering: it discards accepted words until the next tag-0 word, which becomes sample 0 of every carrier,
+numbering at the end of the fourth slot: it discards accepted words until the next tag-0 word, which becomes sample 0 of every carrier,
 and F0 becomes the frame in which that word is accepted. The frame timer, the tiles, the modulator and the
-egress keep running, and the slots between the restart and the new F0 + 1 feed zero. Each restart is
-counted (``RESYNC_COUNT``).
+egress keep running, and the slots between the restart and the new F0 + 1 feed zero and count no underrun. A
+word waiting in a hold register is dropped. Until the new tag-0 word, ``in_ready`` ignores the room of the
+carriers. Each restart is counted (``RESYNC_COUNT``).
 
 Delay changes
 ~~~~~~~~~~~~~
@@ -114,7 +118,14 @@ The sample read in the slot (phase 0) is registered in phase 1 and reaches the t
 its control word (bit 0 is the carrier enable), both with ``feed_config`` high. In the other phases both
 strobes are low.
 
-Feeding starts with the slot of F0 + 1. Before it no ``feed_valid`` is sent, and the tiles output zero.
+Feeding starts with the slot of F0 + 1. Before it no ``feed_valid`` is sent, and the tiles output zero. The
+configuration words are sent in every frame from F0 on, so the first sample already uses the start-up
+configuration. While the numbering is restarting, ``feed_valid`` is still sent in every frame, with zero data.
+
+The tile tells the two configuration words apart by their order: the first of two consecutive
+``feed_config`` clocks carries the frequency word and the second the control word. Its frequency and enable
+reset to 0, and a sample is used only if an enabling control word came before it. While a carrier is enabled,
+``feed_valid`` must recur exactly every 16 clocks.
 
 Tile datapath
 -------------
@@ -243,9 +254,10 @@ The frequency word and the enable that arrive in a frame take effect with the ne
 belongs to output frame floor(n / 64), the frame of input sample floor(n / 64). The frequency word f(n) is
 the last one received before input sample floor(n / 64) was fed.
 
-A disabled tile holds its datapath in reset, stops its datapath clock and drives ``tile_out`` to zero from
-the output frame of the first sample after the disabling word. An enabling word restarts the datapath from
-its reset state with the next sample as x(0), and theta restarts at 0.
+A disabled tile clears its datapath for one clock, then stops its datapath clock, and drives ``tile_out`` to
+zero from the output frame of the first sample after the disabling word. The back end (CIC, NCO, table and
+mixer) first finishes the output frame of the previous sample. An enabling word restarts the datapath from its
+reset state with the next sample as x(0), and theta restarts at 0.
 
 Tile output and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,7 +319,10 @@ which that word is accepted to the first egress clock whose ``out_bits`` differ 
 the word. The pipeline alone is shorter than this figure, because the first CIC outputs after a new sample
 are below one LSB of the tile output. The latency depends on the word's phase within the frame, and is
 fixed for each phase. The model reports it for every phase, and the worst phase must be at most 80 clocks.
-The table of latency against phase is in :doc:`verification`.
+The table of latency against phase is in :doc:`verification`. With the pipeline constants below the worst
+phase is phase 0 (the word that starts the timer), at 59 clocks: 16 clocks of wait for the slot, 21 of
+pipeline, and 22 until the first output bit changes, because the first CIC outputs after a new sample are below
+one LSB of the tile output and the loop needs several samples to move a decision.
 
 Pipeline constants
 ~~~~~~~~~~~~~~~~~~
@@ -324,15 +339,15 @@ Pipeline constants
      - read slot (phase 0)
      - sample on the tile's feed pins
    * - ``TILE_LATENCY``
-     - set by the tile RTL
+     - 9
      - x(0) on the feed pins
      - r(0) to r(3) on ``tile_out``
    * - ``SUM_LATENCY``
-     - set by the top RTL
+     - 3
      - word on ``tile_out``
      - the same samples at the modulator's input register
    * - ``MODULATOR_LATENCY``
-     - set by the top RTL
+     - 4
      - modulator input register
      - decisions on ``out_bits``
 
@@ -388,8 +403,12 @@ exchange is in flight is held as pending, and is loaded into the committed copy 
 the core then takes it in a new exchange. The committed copy is never changed between the acknowledge and
 the fall of the request.
 
-The core side uses the captured configuration for the read slots and sends it to the tiles in the
-feeder's configuration words. Status counters cross back to the APB side as held data behind their own
+Once the frame timer runs, the core captures a configuration only in phase 14, so a configuration always takes
+effect on a frame boundary. Before the timer starts it captures at once. A configuration captured in frame G
+decides the room and the hold register for words accepted from frame G + 1, is used by the read slots from
+frame G + 2, and is sent in the configuration words from frame G + 1, which the tiles apply from the sample fed
+in frame G + 2. The time from a commit to its use is not fixed to the clock, because it crosses between the
+two clocks. Status counters cross back to the APB side as held data behind their own
 handshake, which the APB side repeats continuously.
 
 Scan and test

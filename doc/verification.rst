@@ -30,13 +30,13 @@ The pipeline constants stand together at the top of the model:
    * - ``FEED_LATENCY``
      - 5
    * - ``TILE_LATENCY``
-     - 24
+     - 9
    * - ``SUM_LATENCY``
      - 3
    * - ``MODULATOR_LATENCY``
      - 4
    * - ``EGRESS_OFFSET`` (their sum)
-     - 36
+     - 21
 
 The rules below are the model's reading of the specification where it leaves a choice.
 
@@ -259,23 +259,23 @@ phase 15.
      - 13
      - 14
    * - Clocks
-     - 74
-     - 73
-     - 72
-     - 71
-     - 70
-     - 69
-     - 68
-     - 67
-     - 66
-     - 65
-     - 64
-     - 63
-     - 62
-     - 61
-     - 60
+     - 59
+     - 58
+     - 57
+     - 56
+     - 55
+     - 54
+     - 53
+     - 52
+     - 51
+     - 50
+     - 49
+     - 48
+     - 47
+     - 46
+     - 45
 
-Of these clocks, 16 less the phase are the wait for the read slot, 36 the pipeline and 22 the clocks into the
+Of these clocks, 16 less the phase are the wait for the read slot, 21 the pipeline and 22 the clocks into the
 first output frame before the first output bit changes.
 
 Regenerating
