@@ -1,0 +1,76 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+PYTHON ?= python3
+NUM_CORES ?= 4
+export NUM_CORES
+
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check ci signoff views clean
+
+all: views
+
+include flow/sdm_tile.mk
+include flow/saimaa_sdm.mk
+
+# reference model and vectors
+
+check-model:
+	$(PYTHON) model/test_numerics.py
+	$(PYTHON) model/sdm_model.py --check
+
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+# sign-off command, one folder per partial run
+
+SIGNOFF_OUT := build/signoff
+
+bench:
+	signoff run signoff/saimaa_sdm.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/saimaa_sdm.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run signoff/saimaa_sdm.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+
+early:
+	signoff run signoff/sdm_tile.toml --early build/sdm_tile/results/3_place.odb --out $(SIGNOFF_OUT)/sdm_tile.early
+	signoff run signoff/saimaa_sdm.toml --early build/saimaa_sdm/results/3_place.odb --out $(SIGNOFF_OUT)/saimaa_sdm.early
+
+floorplan-check:
+	openroad -exit -no_init scripts/check_floorplan_tile.tcl
+	openroad -exit -no_init scripts/check_floorplan_top.tcl
+
+# flows through global placement; the top uses the placeholder tile views
+
+tile-placed:
+	$(MAKE) tile-synth
+	$(MAKE) tile-floorplan
+	$(MAKE) tile-place
+
+top-placed:
+	$(MAKE) top-synth
+	$(MAKE) top-floorplan
+	$(MAKE) top-place
+
+# CI: the model and the bench first, then the mutants and both flows side by side
+
+ci:
+	$(MAKE) check-model
+	$(MAKE) bench
+	$(MAKE) -j 3 mutants tile-placed top-placed NUM_CORES=4
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# every level from a clean checkout to GDS, then the command and the project's own checks
+
+signoff:
+	$(MAKE) tile-placed
+	$(MAKE) tile-cts tile-route tile-final tile-abstract
+	$(MAKE) top-placed TOP_TILE_VIEWS=build/sdm_tile/results
+	$(MAKE) top-cts top-route top-final TOP_TILE_VIEWS=build/sdm_tile/results
+	signoff run signoff/sdm_tile.toml
+	signoff run signoff/saimaa_sdm.toml
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,148 @@
+# scan twin of a plain flop master, or "" where there is none
+proc scan_master {master} {
+  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    error "no scan twin for [$master getName]"
+  }
+  return $twin
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Replace each plain flop by its scan twin under the same name and tie SE to the enable port.
+# SDFHx has the same QN polarity as DFFHQNx on the D path, so the logic is unchanged.
+# An instance is rebuilt rather than swapped because odb only swaps masters with equal pins.
+proc scan_swap {enable_port {skip {}}} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set twin [scan_master [$inst getMaster]]
+    if {$twin eq "" || [matches_any $name $skip]} {
+      continue
+    }
+    set scan [odb::dbInst_create $block $twin "$name.scan"]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $enable
+    odb::dbInst_destroy $inst
+    $scan rename $name
+    incr swapped
+  }
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName].$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# a BUFx2 between a port and its net, placed at the pin
+proc buffer_port {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block "$port_name.buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
+    "$port_name.buffer"]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm connect $inner
+    }
+  } else {
+    $port connect $inner
+  }
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+}
+
+# Stitch the flops into one chain per input port, by location. The flops are cut into bands
+# of equal count from south to north, and each band is walked in columns of column_um,
+# alternately north and south, from west to east. Chain i runs from inputs[i] to outputs[i].
+proc scan_stitch {flops inputs outputs column_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set column [expr {round($column_um * $dbu)}]
+  set chains [llength $inputs]
+
+  set by_height [lsort -integer -index 1 [lmap flop $flops {
+    list $flop [lindex [$flop getLocation] 1]
+  }]]
+  set count [llength $by_height]
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set walk {}
+    foreach entry [lrange $by_height $first $last] {
+      set flop [lindex $entry 0]
+      lassign [$flop getLocation] x y
+      set index [expr {$x / $column}]
+      set height [expr {$index % 2 ? -$y : $y}]
+      lappend walk [list $flop $index $height]
+    }
+    set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
+
+    set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
+    foreach entry $walk {
+      set flop [lindex $entry 0]
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $flop QN]
+    }
+    set port [$block findBTerm [lindex $outputs $chain]]
+    set stale [$port getNet]
+    $port connect $previous
+    remove_undriven_tie $stale
+    lappend lengths [llength $walk]
+  }
+  return $lengths
+}
+
+# The RTL ties scan outputs low. Once the port has left that net, drop the tie with it.
+proc remove_undriven_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+        odb::dbNet_destroy $net
+      }
+      return
+    }
+  }
+}

@@ -1,0 +1,75 @@
+SAIMAA_SDM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SAIMAA_SDM_HOOKS := $(SAIMAA_SDM_ROOT)/flow/saimaa_sdm
+export FLOW_COMMON = $(SAIMAA_SDM_ROOT)/flow/common
+
+export DESIGN_NAME = saimaa_sdm
+export DESIGN_NICKNAME = saimaa_sdm
+export PLATFORM = asap7
+
+# design
+SAIMAA_SDM_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(SAIMAA_SDM_ROOT)/designs/saimaa_sdm.json'))['files']))")
+# The tile is a hardened block whose Liberty view stands for it. Its RTL is left out, since the front end
+# otherwise hands the blackbox the generate names of the tile's body as parameters.
+SAIMAA_SDM_RTL = $(foreach file,$(SAIMAA_SDM_FILES),$(if $(filter /%,$(file)),$(file),$(SAIMAA_SDM_ROOT)/$(file)))
+export VERILOG_FILES = $(filter-out %/sdm_tile.sv,$(SAIMAA_SDM_RTL))
+export VERILOG_INCLUDE_DIRS = $(SAIMAA_SDM_ROOT)/rtl
+export SDC_FILE = $(SAIMAA_SDM_ROOT)/constraints/saimaa_sdm.func.sdc
+export SAIMAA_SDM_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# synthesis
+export CORNER = WC
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# macros
+# TILE_VIEWS holds sdm_tile.lef and sdm_tile_{slow,fast}.lib from the tile build, or the placeholder.
+export TILE_VIEWS ?= $(SAIMAA_SDM_ROOT)/build/saimaa_sdm/placeholder
+export TILE_LEF = $(TILE_VIEWS)/sdm_tile.lef
+export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib $(SRAM_LIB)
+
+# libraries: LVT first, SLVT where timing needs it
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sdm_tile_fast.lib $(SRAM_LIB)
+
+# floorplan
+export DIE_AREA := $(shell TILE_LEF=$(TILE_LEF) SRAM_LEF=$(SRAM_LEF) tclsh $(SAIMAA_SDM_HOOKS)/geometry.tcl die)
+export CORE_AREA := $(shell TILE_LEF=$(TILE_LEF) SRAM_LEF=$(SRAM_LEF) tclsh $(SAIMAA_SDM_HOOKS)/geometry.tcl core)
+export FOOTPRINT_TCL = $(SAIMAA_SDM_HOOKS)/floorplan.tcl
+# A row halo of 2.16 um on either side of a tile leaves no rows in the 4.32 um channels between tiles.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SAIMAA_SDM_HOOKS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_TCL = $(SAIMAA_SDM_HOOKS)/fence.tcl
+export POST_RESIZE_TCL = $(SAIMAA_SDM_HOOKS)/fence.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export TILE_CLOCK_LATENCY_PS ?= 220
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(SAIMAA_SDM_HOOKS)/fastroute.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(SAIMAA_SDM_HOOKS)/final_pre.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# sram clock pins
+# The tree builder would put the srams on a macro tree of their own, clocked well before the registers that
+# talk to them. Their clock pins leave the net here and are hung on the register tree once it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+  set pin [$inst findITerm clk]
+  lappend ::sram_clock_pins $pin
+  $pin disconnect
+}
+
+# spine trunk
+# One buffer at the west end of the spine, one in each column and one at the modulator, chained from west to
+# east. Each drives the next, its column's two tile clock pins and a tap buffer, under which the tree builder
+# grows the registers' tree. The tiles are clocked ahead of the registers by the tap and its subtree, against
+# the latency inside the tile.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+
+set stops [list [expr {$geometry::tile_x0 - $geometry::bank_gap / 2}]]
+for {set column 0} {$column < 4} {incr column} {
+  lappend stops [expr {$geometry::tile_x0 + $column * $geometry::tile_pitch + $geometry::tile_width / 2}]
+}
+lappend stops [expr {($geometry::fence_x0 + $geometry::fence_x1) / 2}]
+
+proc place_buffer {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# sinks of the port's net, sorted to the stop nearest to each
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getIoType] eq "INPUT"} {
+    lappend sinks $iterm
+  }
+}
+proc nearest_stop {x stops} {
+  set best 0
+  for {set i 1} {$i < [llength $stops]} {incr i} {
+    if {abs($x - [lindex $stops $i]) < abs($x - [lindex $stops $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+set previous $clock_net
+set ::clock_taps {}
+for {set stop 0} {$stop < [llength $stops]} {incr stop} {
+  set x [lindex $stops $stop]
+  set trunk [odb::dbInst_create $block $trunk_master "clock_trunk_$stop"]
+  place_buffer $trunk $x $geometry::spine_center
+  set trunk_net [odb::dbNet_create $block "clock_trunk_$stop"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $previous
+  [$trunk findITerm Y] connect $trunk_net
+
+  set tap [odb::dbInst_create $block $tap_master "clock_tap_$stop"]
+  place_buffer $tap $x [expr {$geometry::spine_center + 0.54}]
+  set tap_net [odb::dbNet_create $block "clock_tap_$stop"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $trunk_net
+  [$tap findITerm Y] connect $tap_net
+  lappend ::clock_taps $tap_net
+
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] ix iy
+    if {[nearest_stop [expr {$ix / double($dbu)}] $stops] != $stop} continue
+    $iterm disconnect
+    if {[[$inst getMaster] getName] eq "sdm_tile"} {
+      $iterm connect $trunk_net
+    } else {
+      $iterm connect $tap_net
+    }
+  }
+  set previous $trunk_net
+}
+
+# The tree builder then works only on the listed nets: the taps, the gated clocks below the clock gates and
+# the APB clock.
+set tree_nets [lmap net $::clock_taps {$net getName}]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
+utl::report "clock trunk: [llength $stops] stops, [llength $tree_nets] nets for the tree builder"

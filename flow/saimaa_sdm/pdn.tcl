@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell rows and their M5 and M6 straps, cut away over the macros
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole core, down to the tiles' M6 straps and the cells' M6 straps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+
+# M8 and M9 mesh
+# M9 pairs repeat every 20 um, VSS 10 um after VDD, so that bumps on a 30 um array with alternating columns
+# all land on a strap of their own net (see the power sources of the sign-off configuration).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset [expr {10.0 - 0.8 - $geometry::core_x0}]
+
+# via stacks
+# V6 and V8 arrays at the default pitch break the cut spacing rules, so both get a wider cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: M7 straps drop onto their M6 supply straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells sdm_tile -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# srams: the cell grid's M5 straps cross them and reach their M4 supply straps
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}

@@ -1,0 +1,44 @@
+TILE_WORK = $(CURDIR)/build/sdm_tile
+TILE_CORES ?= $(if $(NUM_CORES),$(NUM_CORES),4)
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
+# DFFHQx4 has no scan twin.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sdm_tile/config.mk \
+  WORK_HOME=$(TILE_WORK) \
+  RESULTS_DIR=$(TILE_WORK)/results \
+  LOG_DIR=$(TILE_WORK)/logs \
+  REPORTS_DIR=$(TILE_WORK)/reports \
+  OBJECTS_DIR=$(TILE_WORK)/objects \
+  NUM_CORES=$(TILE_CORES) \
+  DONT_USE_CELLS='$(TILE_DONT_USE)' \
+  $(TILE_ARGS)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+
+tile-synth:
+	$(TILE_ORFS) clean_synth synth
+
+tile-floorplan:
+	$(TILE_ORFS) do-floorplan
+
+tile-place:
+	$(TILE_ORFS) do-place
+
+tile-cts:
+	$(TILE_ORFS) do-cts
+
+tile-route:
+	$(TILE_ORFS) do-route
+
+tile-final:
+	$(TILE_ORFS) do-finish do-gds
+
+# one session for each corner, so that each view has its own clock to output
+tile-abstract:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=slow \
+	  RUN_LOG_NAME_STEM=abstract_slow
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=fast \
+	  RUN_LOG_NAME_STEM=abstract_fast

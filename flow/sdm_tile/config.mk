@@ -1,0 +1,65 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export TILE_HOOKS = $(PROJECT_ROOT)/flow/sdm_tile
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = sdm_tile
+TILE_JSON = $(PROJECT_ROOT)/designs/sdm_tile.json
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TILE_JSON)))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  'import json, sys; print(*json.load(open(sys.argv[1]))["inc"])' $(TILE_JSON)))
+export TILE_SDC = $(PROJECT_ROOT)/constraints/sdm_tile.func.sdc
+export SDC_FILE = $(TILE_SDC)
+export FLOW_SCAN_EN_FREE = 1
+
+# libraries: LVT first, SLVT where timing needs it
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
+
+# synthesis
+export CORNER = WC
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# The carry-save adders are flattened into their parents, so that the constants of the Booth
+# rows fold away. Kept apart, they left about 3,000 gates on tie cells.
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# Adders go to carry-lookahead logic rather than the platform's FAx1 and HAxp5 cells, which
+# are too slow for this clock at SS.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan
+export TILE_UTILIZATION = 56
+export TILE_ASPECT_RATIO = 1.5
+export TILE_CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(TILE_HOOKS)/outline.tcl
+export FOOTPRINT_TCL = $(TILE_HOOKS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_HOOKS)/post_floorplan.tcl
+export TILE_M6_PERIOD = 12
+export TILE_M6_RESERVED = 4
+export TILE_M6_FIRST = 4
+export TILE_M6_STRAP_PERIODS = 8
+export PDN_TCL = $(TILE_HOOKS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export TILE_SCAN_COLUMN = 4.32
+export POST_GLOBAL_PLACE_TCL = $(TILE_HOOKS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_HOOKS)/post_detail_place.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
