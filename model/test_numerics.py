@@ -192,8 +192,8 @@ def test_mix_rounding_and_saturation():
     theta = np.array([2 ** 29, 2 ** 29, 0, 0, 0, 2 ** 29, 2 ** 29, 0, 0])
     r = numerics.mix(z_i, z_q, theta)
     for n in range(len(r)):
-        c = reference_sine((int(theta[n]) + 2 ** 30) % 2 ** 32, 256)
-        s = reference_sine(int(theta[n]), 256)
+        c = reference_sine((int(theta[n]) + 2 ** 30) % 2 ** 32, numerics.DEFAULT_DEPTH)
+        s = reference_sine(int(theta[n]), numerics.DEFAULT_DEPTH)
         value = (int(z_i[n]) * c - int(z_q[n]) * s + 2 ** 17) // 2 ** 18
         assert r[n] == min(8191, max(-8192, value))
     assert r[0] == 8191 and r[1] == -8192
@@ -203,7 +203,7 @@ def test_mix_rounding_and_saturation():
 def test_tile_constant_carrier():
     r = numerics.tile(np.tile([32767, 0], (24, 1)), 0)
     assert len(r) == 24 * 64
-    expected = (32767 * reference_sine(2 ** 30, 256) + 2 ** 17) // 2 ** 18
+    expected = (32767 * reference_sine(2 ** 30, numerics.DEFAULT_DEPTH) + 2 ** 17) // 2 ** 18
     assert set(r[18 * 64:]) == {expected}
 
 

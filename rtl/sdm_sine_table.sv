@@ -1,5 +1,5 @@
 module sdm_sine_table #(
-  parameter int SINE_DEPTH = 256,
+  parameter int SINE_DEPTH = 128,
   localparam int INDEX_BITS = $clog2(SINE_DEPTH)
 ) (
   input  logic                        clk,

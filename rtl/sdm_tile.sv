@@ -1,5 +1,5 @@
 module sdm_tile #(
-  parameter int SINE_DEPTH = 256
+  parameter int SINE_DEPTH = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
