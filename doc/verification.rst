@@ -83,6 +83,10 @@ Each run starts with both resets asserted just after power-on, so that the reset
 from any start state. Outputs are judged from the third edge of each clock. The runs are selected by
 ``+test=NAME``. ``+period_ns`` sets the ``clk`` period, and ``pclk`` runs at 10 ns.
 
+The frequency words of the workload are distinct random 32-bit words (seed 71), and the ``delays`` run uses
+their complements, so that every bit of every carrier's word is 1 in one run and 0 in another. Counters are
+read only where the model's value holds from 21 ``pclk`` cycles before the read to 350 clocks after it.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 86
@@ -90,13 +94,13 @@ from any start state. Outputs are judged from the third edge of each clock. The 
    * - Run
      - Content
    * - ``workload``
-     - All eight carriers at full rate with different frequencies and delays (0 to 45 samples) for 3,200
+     - All eight carriers at full rate with random frequency words and delays of 0 to 45 samples for 3,200
        clocks, bit-exact. Prints ``FIGURE egress_bits_per_cycle``, four times the share of clocks with
        ``out_valid`` high from the first decision to the end, and reads the three counters (zero). Its activity
        is the power workload.
    * - ``latency``
      - The latency stimulus at phases 0, 1, 5, 9 and 14 and at the model's worst phase, each after its own core
-       reset. The testbench finds the first egress clock that differs from the model's run without the word,
+       reset, released at offsets 0 to 4 against ``pclk`` (see the start-up check below). The testbench finds the first egress clock that differs from the model's run without the word,
        checks it against the model, and prints the worst as ``FIGURE latency_cycles``.
    * - ``resets``
      - Both resets together at their minimum lengths from power-on, with an APB read in the first cycle after.
@@ -124,18 +128,26 @@ from any start state. Outputs are judged from the third edge of each clock. The 
        offered in every phase, phases 15 and 0 included. ``in_ready`` is checked in every clock, and a write
        that reached the SRAM in the read slot would feed a wrong sample and change the egress.
    * - ``delays``
-     - Delays of 256 on four carriers (and 255, 128, 17, 1 on the others) with arrivals at shifting phases and
-       a burst that the buffers stall, for 268 frames, so that the hold register is used and the first samples
-       come out. Then a decrease and an increase of the delay in mid-traffic, each in its own segment.
+     - Delays of 256 on four carriers (and 255, 128, 17, 1 on the others) with arrivals at shifting phases for
+       530 frames, so that the slot numbers pass 256 and 512. A burst runs ahead of the reads at each of these
+       points and the buffers stall it, so that the room rule acts at its limit and the hold register is used.
+       Then a decrease and an increase of the delay in mid-traffic, each in its own segment.
    * - ``errors``
      - A short stall that the source makes up (underruns without a restart), then a pause that it cannot
-       make up (restart of the numbering, realignment at the next tag-0 word). A flood of one carrier that
-       breaks the rotation, fills its buffer and overruns, followed by underruns and a restart. The counters
-       are read over APB once settled.
+       make up (restart of the numbering, realignment at the next tag-0 word), with the counters read after
+       each. Then, for every carrier in its own segment after a core reset, a flood of 300 words of that
+       carrier, which breaks the rotation, fills its buffer and overruns, followed by underruns and a restart.
+       The counters are read exactly after each flood, so their values change between reads and are cleared
+       by each core reset. The generator fails if a flood does not overrun.
    * - ``fullscale``
      - All carriers at full-scale complex input (0x7FFF8000 and its negative, alternating) on one NCO
        frequency that passes 45 degrees, so that the carrier sum clips. The generator fails if the sum never
-       reaches ``SUM_CLIP``. Then one carrier alone at 0x7FFF8000.
+       reaches ``SUM_CLIP``. Then one carrier alone at 0x7FFF8000. Then full-scale words whose signs follow
+       the combined interpolator and CIC response, with random frequency words, which drive every mixer above
+       8191 and then below -8192 (about 10,500 before saturation, some 30 to 50 samples each way). Carriers 0
+       to 3 carry data first and carriers 4 to 7 after them, so at most four tiles are non-zero at a time and
+       the carrier sum (at most 32,768) stays below ``SUM_CLIP``. The generator fails if a mixer does not reach
+       the limit in both directions.
    * - ``apb``
      - The register map and its reset values, read-back patterns, writes of 0 to ``CONTROL``, and errors:
        writes to read-only registers, reads of unused addresses, misaligned reads and writes, ``DELAY`` values
@@ -153,16 +165,20 @@ Checks in every clock
      - Rule
    * - ``in_ready``, ``out_valid``, ``out_bits`` from clock 0
      - equal to a candidate of the segment
-   * - ``in_ready`` while ``rst_n`` is low
-     - low at every ``clk`` edge
-   * - ``out_valid``, ``out_bits`` during a core reset
-     - 0 and 4'b0101 from the second ``clk`` edge after ``rst_n`` falls
+   * - ``in_ready``, ``out_valid``, ``out_bits`` when ``rst_n`` falls
+     - 0, 0 and 4'b0101 1 ps after the fall
+   * - ``in_ready``, ``out_valid``, ``out_bits`` while ``rst_n`` is low
+     - 0, 0 and 4'b0101 at every ``clk`` edge
    * - egress between a core release and clock 0
      - 0 and 4'b0101
    * - ``in_ready`` between its rise and clock 0
      - high
-   * - rise of ``in_ready`` after a core release
-     - 12 to 20 ``pclk`` cycles after ``rst_n`` rises, or at most 20 after the APB side leaves its reset
+   * - rise of ``in_ready`` after a core release, with the APB side out of reset
+     - at the fourth ``clk`` edge after the third ``pclk`` edge after the fifth ``clk`` edge after the release,
+       so first seen high at the edge after it
+   * - rise of ``in_ready`` when an APB reset meets the start-up exchange
+     - at most 6 ``pclk`` cycles after the later of the release of ``rst_n`` and the end of the APB reset (two
+       ``pclk`` cycles after the release of ``presetn``)
    * - ``out_valid`` after its rise
      - high until the next core reset
    * - ``apb_pready`` in an access phase
@@ -171,6 +187,14 @@ Checks in every clock
      - zero outside the access phase of a read
    * - ``apb_pslverr``
      - as each APB step states
+
+The exact start-up check applies when ``presetn`` has been high for at least three ``pclk`` cycles at the release
+of ``rst_n`` and stays high until ``in_ready`` rises. The testbench derives the edge from its own clocks, on
+which the synchronizers resolve without delay. A one-clock change of any stage moves the rise by a whole
+``pclk`` cycle only when a ``pclk`` edge falls in that clock, so releases are also placed at offsets of 0 to 15
+sixteenths of a ``pclk`` cycle after a ``pclk`` edge, which puts one release at every ``clk`` edge of the
+``pclk`` period. The runs that do so are ``latency``, ``resets``, ``carriers``, ``delays``, ``errors`` and
+``fullscale``. Each run prints how many releases it checked exactly.
 
 A segment that does not reach its length, a missing tag-0 acceptance within 80 ``pclk`` cycles, an APB access
 that does not complete within 16 cycles, a poll that runs out of tries and the watchdog (50 us) all fail the
@@ -214,8 +238,10 @@ stream values, which are hexadecimal.
      - source and checker on segment S without a reset
    * - ``core_reset S``, ``both_reset S``
      - assert ``rst_n`` (and ``presetn``) and move to segment S (-1: source idle)
-   * - ``release_core N``, ``release_apb N``, ``release_both N P``, ``release_together N P``
-     - release once the reset has been low for N ``clk`` or P ``pclk`` cycles
+   * - ``release_core N K``, ``release_apb N``, ``release_both N P``, ``release_together N P``
+     - release once the reset has been low for N ``clk`` or P ``pclk`` cycles. With K from 0 to 15, ``rst_n``
+       rises at the first ``clk`` falling edge at least K sixteenths of a ``pclk`` cycle after a ``pclk``
+       rising edge (-1: at once)
    * - ``apb_reset N``
      - ``presetn`` low for N ``pclk`` cycles
    * - ``wait_start``, ``wait_clock X``, ``wait_pclk N``
@@ -281,5 +307,5 @@ first output frame before the first output bit changes.
 Regenerating
 ------------
 
-``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.6 MB).
-It takes about 15 s. Any change of the coefficients, of the pipeline constants or of the model needs it.
+``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.9 MB).
+It takes about 20 s. Any change of the coefficients, of the pipeline constants or of the model needs it.

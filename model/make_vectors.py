@@ -112,11 +112,18 @@ def lead_words(traffic, tags):
     return [Word(tag, traffic.sample(tag, 5000 + tag), 0) for tag in tags]
 
 
+def random_words(seed):
+    """Distinct 32-bit frequency words, so that every bit of every carrier's word is used."""
+    generator = np.random.default_rng(seed)
+    return tuple(int(word) for word in generator.integers(0, 1 << 32, size=CARRIERS, dtype=np.uint64))
+
+
+def inverted(words):
+    return tuple(word ^ 0xFFFFFFFF for word in words)
+
+
 def workload_config():
-    return Config(enable=0xFF,
-                  freq=tuple(freq_word(megahertz) for megahertz in
-                             (37.5, 96.0, 151.25, 212.0, -48.0, -133.5, 262.5, -201.0)),
-                  delay=(0, 1, 3, 7, 12, 20, 31, 45))
+    return Config(enable=0xFF, freq=random_words(71), delay=(0, 1, 3, 7, 12, 20, 31, 45))
 
 
 # segments and runs
@@ -148,6 +155,17 @@ class Segment:
             raise ValueError(f"{name} is not settled around clock {clock}: {sorted(values)}")
         return values.pop()
 
+    def settled(self, clock):
+        """The first clock from `clock` on at which all three counters can be read."""
+        for candidate in range(clock, self.length):
+            try:
+                for name in ("underrun", "overrun", "resync"):
+                    self.counter(name, candidate)
+            except ValueError:
+                continue
+            return candidate
+        raise ValueError(f"the counters do not settle after clock {clock}")
+
 
 class Case:
     def __init__(self, name):
@@ -173,25 +191,28 @@ class Case:
         if commit:
             self.op("write", CONTROL, 1)
 
-    def start(self, index, config, wait=True):
-        """Run start: APB out of reset, configuration committed while the core is held, core released."""
+    def start(self, index, config, wait=True, offset=-1):
+        """Run start: APB out of reset, configuration committed while the core is held, core released.
+
+        A non-negative offset releases the core that many sixteenths of a pclk cycle after a pclk edge.
+        """
         self.op("segment", index)
         self.op("release_apb", APB_RESET_CYCLES)
         self.op("read", ID, ID_VALUE)
         if config != model.DEFAULT_CONFIG:
             self.write_config(config, model.DEFAULT_CONFIG)
             self.op("read", CONTROL, 1)
-        self.op("release_core", CORE_RESET_CLOCKS)
+        self.op("release_core", CORE_RESET_CLOCKS, offset)
         if wait:
             self.op("wait_start")
             self.op("poll", CONTROL, 1, 0, 40)
 
-    def restart(self, index, *steps):
+    def restart(self, index, *steps, offset=-1):
         """Core reset alone, with APB steps while it is held, then the start of segment `index`."""
         self.op("core_reset", index)
         for step in steps:
             self.op(*step)
-        self.op("release_core", CORE_RESET_CLOCKS)
+        self.op("release_core", CORE_RESET_CLOCKS, offset)
         self.op("wait_start")
 
     def counters(self, index, clock):
@@ -294,9 +315,9 @@ def case_latency():
         length = arrival + table[phase] + 8
         index = case.add(Segment(marked, length, reference=plain, arrival=arrival, latency=table[phase]))
         if number == 0:
-            case.start(index, marked.config)
+            case.start(index, marked.config, offset=number)
         else:
-            case.restart(index)
+            case.restart(index, offset=number)
         case.end_segment(index)
     case.op("figure_latency")
     return case
@@ -328,7 +349,7 @@ def case_resets():
     case.op("core_reset", odd)
     case.write_config(base, default)
     case.op("read", CONTROL, 1)
-    case.op("release_core", CORE_RESET_CLOCKS)
+    case.op("release_core", CORE_RESET_CLOCKS, -1)
     case.op("wait_start")
     case.op("poll", CONTROL, 1, 0, 40)
 
@@ -346,7 +367,7 @@ def case_resets():
 
     # core reset alone with two commits while it is held
     even = segment(other, 700, lead=(1,), first=60)
-    case.restart(even, ("write", CONTROL, 1), ("write", CONTROL, 1), ("read", CONTROL, 1))
+    case.restart(even, ("write", CONTROL, 1), ("write", CONTROL, 1), ("read", CONTROL, 1), offset=3)
     case.op("poll", CONTROL, 1, 0, 40)
 
     # APB reset alone after an even number of commits, the core keeps its configuration
@@ -425,7 +446,7 @@ def case_exchange():
     labels[0] = "taken_at_start"
     index = case.add(candidate_segment(stimuli, labels, length))
     case.op("core_reset", index)
-    case.op("release_core", CORE_RESET_CLOCKS)
+    case.op("release_core", CORE_RESET_CLOCKS, -1)
     case.op("wait_pclk", 6)
     case.op("write", CONTROL, 1)
     case.op("read", CONTROL, 1)
@@ -497,7 +518,7 @@ def case_apb_resets():
         case.op("core_reset", index)
         case.op("write", ENABLE, kept.enable)
         case.op("write", CONTROL, 1)
-        case.op("release_core", CORE_RESET_CLOCKS)
+        case.op("release_core", CORE_RESET_CLOCKS, -1)
         case.op("wait_pclk", cycle)
         case.op("apb_reset", APB_RESET_CYCLES)
         case.op("wait_start")
@@ -513,7 +534,7 @@ def case_carriers():
     alone = replace(config, enable=0x04, delay=(0,) * CARRIERS)
     length = 300
     index = case.add(Segment(Stimulus(rotations(traffic, (length + TAIL) // FRAME + 2), alone, length), length))
-    case.start(index, alone)
+    case.start(index, alone, offset=8)
     case.end_segment(index)
 
     # carrier 5 disabled and enabled again in mid-traffic
@@ -526,7 +547,7 @@ def case_carriers():
                     lead=lead_words(traffic, (2, 3)))
     stimuli, labels = candidates(base, [(without, first_frames), (full, second_frames)], keep=False)
     index = case.add(candidate_segment(stimuli, labels, length))
-    case.restart(index, ("write", ENABLE, full.enable), ("write", CONTROL, 1))
+    case.restart(index, ("write", ENABLE, full.enable), ("write", CONTROL, 1), offset=9)
     case.op("poll", CONTROL, 1, 0, 40)
     case.op("write", ENABLE, without.enable)
     case.op("wait_clock", disable_clock)
@@ -565,9 +586,9 @@ def case_phases():
 def case_delays():
     case = Case("delays")
     traffic = Traffic(47)
-    freq = workload_config().freq
+    freq = inverted(workload_config().freq)
     longest = Config(enable=0xFF, freq=freq, delay=(256, 256, 255, 128, 1, 256, 17, 256))
-    length = 268 * FRAME + model.EGRESS_OFFSET + 64
+    length = 530 * FRAME + model.EGRESS_OFFSET + 64
 
     def layout(rotation):
         if rotation == 0:
@@ -575,12 +596,16 @@ def case_delays():
         start = 1 + (5 * rotation) % 14
         return tuple(start + carrier for carrier in range(CARRIERS))
 
+    # bursts that run ahead of the reads as the slots pass samples 256 and 512
     def early(rotation):
-        return FRAME * (258 - rotation) if 258 <= rotation < 264 else 0
+        for first, last in ((258, 264), (508, 516)):
+            if first <= rotation < last:
+                return FRAME * (first - rotation)
+        return 0
 
     words = rotations(traffic, (length + TAIL) // FRAME + 2, layout=layout, pause=early)
     index = case.add(Segment(Stimulus(words, longest, length), length))
-    case.start(index, longest)
+    case.start(index, longest, offset=10)
     case.counters(index, length - 1)
 
     # a decrease, then an increase in its own segment
@@ -597,7 +622,7 @@ def case_delays():
         index = case.add(candidate_segment(stimuli, labels, length))
         steps = [("write", delay_address(c), start_config.delay[c]) for c in range(CARRIERS)
                  if start_config.delay[c] != previous.delay[c]]
-        case.restart(index, *steps, ("write", CONTROL, 1))
+        case.restart(index, *steps, ("write", CONTROL, 1), offset=11 + number)
         case.op("poll", CONTROL, 1, 0, 40)
         for carrier in range(CARRIERS):
             if changed.delay[carrier] != start_config.delay[carrier]:
@@ -619,28 +644,38 @@ def case_errors():
     def pause(rotation):
         if 10 <= rotation < 12:
             return FRAME * (12 - rotation)
-        return 6 * FRAME if rotation >= 25 else 0
+        return 6 * FRAME if rotation >= 60 else 0
 
-    length = 56 * FRAME + model.EGRESS_OFFSET + 64
+    length = 90 * FRAME + model.EGRESS_OFFSET + 64
     words = rotations(traffic, (length + TAIL) // FRAME + 2, pause=pause)
     index = case.add(Segment(Stimulus(words, config, length), length))
-    case.start(index, config)
+    segment = case.segments[index]
+    if segment.counter("underrun", segment.settled(20 * FRAME)) == 0 or segment.traces[0].resync[length - 1] != 1:
+        raise ValueError("the stall must underrun and the pause restart the numbering")
+    case.start(index, config, offset=13)
+    case.counters(index, segment.settled(20 * FRAME))
     case.counters(index, length - 1)
 
-    # a flood of one carrier breaks the rotation, fills its buffer and overruns
+    # a flood of each carrier in turn breaks the rotation, fills its buffer and overruns, and the
+    # underruns that follow restart the numbering
     flood_config = replace(config, delay=(20,) * CARRIERS)
-    length = 64 * FRAME + model.EGRESS_OFFSET + 64
+    length = 48 * FRAME + model.EGRESS_OFFSET + 64
     count = (length + TAIL) // FRAME + 2
-    normal = rotations(traffic, count, first=700)
-    flood = [Word(3, traffic.sample(3, 2000 + number), 4 * FRAME) for number in range(300)]
-    resumed = [replace(word, release=word.release) for word in normal[4 * CARRIERS:]]
-    words = normal[:4 * CARRIERS] + flood + resumed
-    index = case.add(Segment(Stimulus(words, flood_config, length, lead=lead_words(traffic, (1, 2))), length))
     steps = [("write", delay_address(c), flood_config.delay[c]) for c in range(CARRIERS)]
-    case.restart(index, *steps, ("write", CONTROL, 1))
-    case.op("poll", CONTROL, 1, 0, 40)
-    case.counters(index, length - 1)
-    case.end_segment(index)
+    for turn, carrier in enumerate((3, 7, 0, 5, 1, 6, 2, 4)):
+        normal = rotations(traffic, count, first=700 + 100 * turn)
+        flood = [Word(carrier, traffic.sample(carrier, 2000 + number), 4 * FRAME) for number in range(300)]
+        words = normal[:4 * CARRIERS] + flood + normal[4 * CARRIERS:]
+        lead = lead_words(traffic, tuple(range(1 + turn % 7, CARRIERS)))
+        index = case.add(Segment(Stimulus(words, flood_config, length, lead=lead), length))
+        trace = case.segments[index].traces[0]
+        if trace.overrun[length - 1] == 0 or trace.resync[length - 1] != 1:
+            raise ValueError(f"the flood of carrier {carrier} does not overrun and restart once")
+        case.restart(index, *steps, ("write", CONTROL, 1), offset=(14 + turn) % 16)
+        steps = []
+        case.op("poll", CONTROL, 1, 0, 40)
+        case.counters(index, case.segments[index].settled(40 * FRAME))
+        case.end_segment(index)
     return case
 
 
@@ -657,7 +692,7 @@ def case_fullscale():
     words = rotations(Constant(alternating), (length + TAIL) // FRAME + 2)
     index = case.add(Segment(Stimulus(words, config, length), length))
     check_clipped(case.segments[index])
-    case.start(index, config)
+    case.start(index, config, offset=5)
     case.end_segment(index)
 
     # one carrier at full-scale complex input through 45 degrees
@@ -665,9 +700,73 @@ def case_fullscale():
     length = 24 * FRAME + model.EGRESS_OFFSET + 64
     words = rotations(Constant(lambda carrier, number: positive), (length + TAIL) // FRAME + 2)
     index = case.add(Segment(Stimulus(words, single, length, lead=lead_words(Traffic(59), (7,))), length))
-    case.restart(index, ("write", ENABLE, single.enable), ("write", CONTROL, 1))
+    case.restart(index, ("write", ENABLE, single.enable), ("write", CONTROL, 1), offset=6)
+    case.end_segment(index)
+
+    # data whose signs follow the taps, so that every mixer saturates in both directions. Only four carriers
+    # carry data at a time, so the carrier sum stays below the clip and shows each saturated sample.
+    mixing = Config(enable=0xFF, freq=random_words(83))
+    samples = saturating_samples(mixing.freq)
+    length = (len(samples[0]) + 2) * FRAME + model.EGRESS_OFFSET + 64
+    data = Constant(lambda carrier, number: samples[carrier][number] if number < len(samples[carrier]) else 0)
+    words = rotations(data, (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, mixing, length, lead=lead_words(Traffic(59), (5, 6))), length))
+    steps = [("write", freq_address(c), mixing.freq[c]) for c in range(CARRIERS)]
+    case.restart(index, ("write", ENABLE, mixing.enable), *steps, ("write", CONTROL, 1), offset=7)
     case.end_segment(index)
     return case
+
+
+def saturating_samples(freq, window=20, gap=18):
+    """Words of each carrier that drive its mixer past +8191 and then below -8192.
+
+    Carriers 0 to 3 peak in the first two windows and carriers 4 to 7 in the last two. The peak of each
+    window is placed at the output sample whose phase lets I and Q add the most, and every input sample
+    of the window takes the sign of the combined interpolator and CIC response that leads to it.
+    """
+    per_frame = numerics.SAMPLES_PER_FRAME
+    scale = 32767
+    impulse_at = 20
+    impulse = np.zeros(60, dtype=np.int64)
+    impulse[impulse_at] = scale
+    response, _ = numerics.interpolate(impulse, np.zeros_like(impulse))
+    response = numerics.cic(response)[per_frame * impulse_at:]
+    starts = (4, 4 + window, 4 + 2 * window + gap, 4 + 3 * window + gap)
+    groups = ((0, 1, 2, 3), (0, 1, 2, 3), (4, 5, 6, 7), (4, 5, 6, 7))
+    signs = (1, -1, 1, -1)
+    count = starts[-1] + window + 4
+    samples = []
+    for carrier in range(CARRIERS):
+        theta = numerics.nco_phase(np.full(count, freq[carrier]))
+        cosine, sine = numerics.cosine(theta), numerics.sine(theta)
+        in_phase = np.zeros(count, dtype=np.int64)
+        quadrature = np.zeros(count, dtype=np.int64)
+        peaks = []
+        for start, group, sign in zip(starts, groups, signs):
+            if carrier not in group:
+                continue
+            numbers = np.arange(start, start + window)
+            best, best_peak = -1, None
+            for peak in range(per_frame * (start + window // 2), per_frame * (start + window)):
+                offsets = peak - per_frame * numbers
+                inside = (offsets >= 0) & (offsets < len(response))
+                reach = np.abs(response[offsets[inside]]).sum() * (abs(cosine[peak]) + abs(sine[peak]))
+                if reach > best:
+                    best, best_peak = reach, peak
+            offsets = best_peak - per_frame * numbers
+            inside = (offsets >= 0) & (offsets < len(response))
+            tap_sign = np.where(inside, np.sign(response[np.clip(offsets, 0, len(response) - 1)]), 1)
+            tap_sign = np.where(tap_sign == 0, 1, tap_sign)
+            in_phase[numbers] = sign * np.sign(cosine[best_peak]) * tap_sign * scale
+            quadrature[numbers] = -sign * np.sign(sine[best_peak]) * tap_sign * scale
+            peaks.append((best_peak, sign))
+        y_i, y_q = numerics.interpolate(in_phase, quadrature)
+        unsaturated = numerics.mix_unsaturated(numerics.cic(y_i), numerics.cic(y_q), theta)
+        for peak, sign in peaks:
+            if sign * unsaturated[peak] <= numerics.R_LIMIT + (1 if sign < 0 else 0):
+                raise ValueError(f"carrier {carrier} reaches only {unsaturated[peak]} at output sample {peak}")
+        samples.append([pack(i_value, q_value) for i_value, q_value in zip(in_phase, quadrature)])
+    return samples
 
 
 def check_clipped(segment):
