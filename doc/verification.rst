@@ -100,8 +100,9 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        is the power workload.
    * - ``latency``
      - The latency stimulus at phases 0, 1, 5, 9 and 14 and at the model's worst phase, each after its own core
-       reset, released at offsets 0 to 4 against ``pclk`` (see the start-up check below). The testbench finds the first egress clock that differs from the model's run without the word,
-       checks it against the model, and prints the worst as ``FIGURE latency_cycles``.
+       reset, released at offsets 0 to 4 against ``pclk`` (see the start-up check below). The testbench finds
+       the first egress clock that differs from the model's run without the word, checks it against the model,
+       and prints the worst as ``FIGURE latency_cycles``.
    * - ``resets``
      - Both resets together at their minimum lengths from power-on, with an APB read in the first cycle after.
        A core reset alone with one commit made while it is held, then an APB reset alone in mid-traffic (the
@@ -118,8 +119,8 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
    * - ``apb_resets``
      - An APB reset of minimum length 0 to 13 ``pclk`` cycles after a commit in mid-traffic (the core keeps the
        old configuration or takes the new one, and never the defaults). An APB reset 0, 3, 6, 9, 12 and 15
-       ``pclk`` cycles after a core release, during the start-up exchange: ``in_ready`` must rise, with the committed or the
-       default configuration.
+       ``pclk`` cycles after a core release, during the start-up exchange: ``in_ready`` must rise, with the
+       committed or the default configuration.
    * - ``carriers``
      - One carrier enabled alone while all eight are fed, then carrier 5 disabled and enabled again in
        mid-traffic. The restarted tile must start from its reset state with the phase at 0.
@@ -147,7 +148,10 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        8191 and then below -8192 (about 10,500 before saturation, some 30 to 50 samples each way). Carriers 0
        to 3 carry data first and carriers 4 to 7 after them, so at most four tiles are non-zero at a time and
        the carrier sum (at most 32,768) stays below ``SUM_CLIP``. The generator fails if a mixer does not reach
-       the limit in both directions.
+       the limit in both directions. Last, six constant words for which I·cos - Q·sin + 2^17 lies within 4 of a
+       multiple of 2^18 at 0, 90, 180 and 270 degrees, each held for 28 samples, on frequency words of 1 to 6,
+       -1 and -2 times 22.5 degrees. A constant word leaves the interpolator and the CIC unchanged, so the rounding of
+       the mixer is tested at its boundary, where an error of a few units in a product changes the result.
    * - ``apb``
      - The register map and its reset values, read-back patterns, writes of 0 to ``CONTROL``, and errors:
        writes to read-only registers, reads of unused addresses, misaligned reads and writes, ``DELAY`` values

@@ -714,6 +714,21 @@ def case_fullscale():
     steps = [("write", freq_address(c), mixing.freq[c]) for c in range(CARRIERS)]
     case.restart(index, ("write", ENABLE, mixing.enable), *steps, ("write", CONTROL, 1), offset=7)
     case.end_segment(index)
+
+    # constant words whose mixer products lie within four of a rounding boundary at 0, 90, 180 and 270
+    # degrees. Frequency words of 22.5 degrees times 1 to 6 put sample 0 of every clock on these phases, and
+    # samples 2 or all four on some carriers.
+    hold = 28
+    ties = tie_words()
+    steps_of_16 = (1, 2, 4, 3, 5, 6, -1, -2)
+    rounding = Config(enable=0xFF, freq=tuple((multiple << 28) % (1 << 32) for multiple in steps_of_16))
+    length = (hold * len(ties) + 2) * FRAME + model.EGRESS_OFFSET + 64
+    data = Constant(lambda carrier, number: ties[min(number // hold, len(ties) - 1)])
+    words = rotations(data, (length + TAIL) // FRAME + 2)
+    index = case.add(Segment(Stimulus(words, rounding, length, lead=lead_words(Traffic(59), (3,))), length))
+    steps = [("write", freq_address(c), rounding.freq[c]) for c in range(CARRIERS)]
+    case.restart(index, ("write", ENABLE, rounding.enable), *steps, ("write", CONTROL, 1), offset=9)
+    case.end_segment(index)
     return case
 
 
@@ -767,6 +782,31 @@ def saturating_samples(freq, window=20, gap=18):
                 raise ValueError(f"carrier {carrier} reaches only {unsaturated[peak]} at output sample {peak}")
         samples.append([pack(i_value, q_value) for i_value, q_value in zip(in_phase, quadrature)])
     return samples
+
+
+def tie_words(count=6):
+    """Words (I, Q) for which I cos - Q sin + 2^17 lies within 4 of a multiple of 2^18 at 0 and 90 degrees.
+
+    A constant word comes out of the interpolator and the CIC unchanged, so these products reach the
+    mixer exactly, where an error of a few units in a product moves the rounded result. At 180 and 270
+    degrees the products change sign and stay as close to the boundary.
+    """
+    theta = np.array([0, 1 << 30], dtype=np.int64)
+    cosine, sine = numerics.cosine(theta), numerics.sine(theta)
+    modulus = 1 << 18
+    in_phase = np.arange(-32767, 32768, dtype=np.int64)
+    inverse = pow(int(sine[0]), -1, modulus)
+    found = []
+    for first, second in itertools.product(range(-4, 4), repeat=2):
+        quadrature = ((in_phase * cosine[0] - ((1 << 17) + first)) * inverse) % modulus
+        quadrature = np.where(quadrature >= modulus // 2, quadrature - modulus, quadrature)
+        fits = np.abs(quadrature) <= 32767
+        fits &= (in_phase * cosine[1] - quadrature * sine[1] - ((1 << 17) + second)) % modulus == 0
+        found += [(int(in_phase[k]), int(quadrature[k])) for k in np.flatnonzero(fits)]
+    if len(found) < count:
+        raise ValueError(f"only {len(found)} words put the mixer on a rounding boundary")
+    found.sort(key=lambda word: -abs(word[0]) - abs(word[1]))
+    return [pack(i_value, q_value) for i_value, q_value in found[:count]]
 
 
 def check_clipped(segment):
