@@ -313,3 +313,12 @@ Regenerating
 
 ``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.9 MB).
 It takes about 20 s. Any change of the coefficients, of the pipeline constants or of the model needs it.
+
+Known gaps
+----------
+
+The mutant check leaves one survivor: the status crossing's take strobe inverted
+(``rtl/sdm_status_sync.sv``). With it, the APB copy of a counter can show the correct new value after a core
+reset about 5 ``pclk`` cycles earlier than the design does. Both lie within the 20 ``pclk`` lag that the
+interface allows, so no test at the ports can tell them apart. The guard that it removes matters only against
+a torn value at a core reset, which the simulation of the synchronizers does not produce.
