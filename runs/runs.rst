@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one flow run. Timing is the flow's own report at SS with 5% OCV and 27 ps setup uncertainty, not
+a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Depth
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+   * - tile-1
+     - ``sdm_tile``
+     - 256
+     - placement
+     - -4.4
+     - -4.7
+     - not run
+     - not run
+     - not run
+     - 41,252
+     - 5,262
+   * - tile-2
+     - ``sdm_tile``
+     - 256
+     - detailed route, abstract
+     - -2.66
+     - -10
+     - -2.66
+     - 0
+     - 0
+     - 45,560 (synthesis)
+     - 5,421 (synthesis)
+   * - tile-3
+     - ``sdm_tile``
+     - 128
+     - placement
+     - 0.00
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,647
+     - 5,107
+   * - top-1
+     - ``saimaa_sdm``
+     - 128
+     - placement (placeholder tile views)
+     - see :doc:`top-1`
+     - 
+     - not run
+     - not run
+     - not run
+     - 31,411 placed
+     -
+
+Records
+-------
+
+.. toctree::
+
+   tile-1
+   tile-2
+   tile-3
+   sine-depth
+   mutants
