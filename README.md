@@ -23,16 +23,16 @@ open in `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff --only bench`, run `workload`, commit 2903b48 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff --only bench`, run `latency`, commit 2903b48 |
-| Bench on RTL | all runs pass | 11 of 11 | `signoff --only lock,design,bench`, commit 2903b48 |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open) | `signoff --only mutants`, commit e885087 |
+| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff --only bench`, run `workload`, CI run of commit 6fc851c |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff --only bench`, run `latency`, CI run of commit 6fc851c |
+| Bench on RTL | all runs pass | 11 of 11 | `signoff --only lock,design,bench`, CI run of commit 6fc851c |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control | `signoff --only mutants`, CI run of commit 6fc851c |
 | Tile setup slack, placed, SS, 5% OCV, 27 ps | at least 0 | 0 ps WNS, 0 TNS | tile flow `3_place`, commit 2903b48 (run 2) |
 | Tile SLVT share | at most 35% | 21.8% | tile flow `3_place`, commit 2903b48 (run 2) |
 | Tile outline | 3:2 at 56% | 121.8 x 81.1 um, 56.0% at floorplan | tile flow `2_floorplan`, commit 2903b48 (run 2) |
 | Tile M6 reservation | a third of the tracks | 423 of 1267 tracks (33.4%) | `check_floorplan_tile.tcl`, commit 2903b48 |
 | Tile cells | about 24,000 | 39,647 placed (5,107 um²) | tile flow `3_place`, commit 2903b48 (run 2) |
-| Top cells (own logic) | about 14,000 | see `runs/` | top flow `1_synth` |
+| Top cells (own logic) | about 14,000 | 29,552 synthesized, 31,411 placed (the modulator alone about 13,000) | top flow `1_synth`, `3_place`, run top-1 |
 | Setup and hold at SS and FF, routed, both modes | met | not run | |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | not run | |
 | DRC, LVS, antennas | clean | not run | |
