@@ -3,7 +3,9 @@ TOP_CORES ?= $(if $(NUM_CORES),$(NUM_CORES),4)
 
 # Tile views: the tile build's abstract once it exists, else a placeholder of the planned outline.
 TOP_PLACEHOLDER = $(TOP_WORK)/placeholder
-TOP_TILE_VIEWS ?= $(TOP_PLACEHOLDER)
+TOP_TILE_BUILD = $(CURDIR)/build/sdm_tile/results
+TOP_TILE_READY = $(wildcard $(TOP_TILE_BUILD)/sdm_tile.lef $(TOP_TILE_BUILD)/sdm_tile_slow.lib $(TOP_TILE_BUILD)/sdm_tile_fast.lib)
+TOP_TILE_VIEWS ?= $(if $(word 3,$(TOP_TILE_READY)),$(TOP_TILE_BUILD),$(TOP_PLACEHOLDER))
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

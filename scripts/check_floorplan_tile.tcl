@@ -290,13 +290,17 @@ if {[info exists ::env(TILE_ABSTRACT)]} {
     set file [open $lef]
     set text [read $file]
     close $file
+    set start [string first "\n  OBS" $text]
+    set obstructions [string range $text $start [string first "\n  END" $text $start]]
     set covered 0
+    set rectangles 0
     set section ""
-    foreach line [split $text "\n"] {
+    foreach line [split $obstructions "\n"] {
       if {[regexp {^\s*LAYER\s+(\S+)} $line -> section]} {
         continue
       }
       if {$section eq "M6" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        incr rectangles
         foreach stripe $stripes {
           if {$y1 * $dbu > [lindex $stripe 0] && $y0 * $dbu < [lindex $stripe 1]} {
             incr covered
@@ -304,8 +308,8 @@ if {[info exists ::env(TILE_ABSTRACT)]} {
         }
       }
     }
-    check {$covered == 0 && [string match "*LAYER M6*" $text]} \
-      "abstract keeps the reserved M6 tracks open ($covered shapes over them)"
+    check {$start >= 0 && $rectangles > 0 && $covered == 0} \
+      "abstract keeps the reserved M6 tracks open ($covered overlaps, $rectangles M6 obstructions)"
   }
 } else {
   puts "note abstract not checked (set TILE_ABSTRACT once it is built)"

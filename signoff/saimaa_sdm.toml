@@ -22,7 +22,7 @@ sdc = ["constraints/saimaa_sdm.shift.sdc"]
 name = "sdm_tile"
 lef = "$tile_views/sdm_tile.lef"
 gds = "$tile_views/6_final.gds"
-lib = { slow = "$tile_views/sdm_tile_slow.lib", fast = "$tile_views/sdm_tile_fast.lib" }
+lib = { slow = "$tile_views/sdm_tile_slow.lib", typical = "$tile_views/sdm_tile_typical.lib", fast = "$tile_views/sdm_tile_fast.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -57,11 +57,17 @@ proc scan_flops {} {
   return $flops
 }
 
+# Names of the cells and nets that scan adds carry no brackets or dots, which parasitics
+# readers take for buses and hierarchy.
+proc plain_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName].$pin"]
+    set net [odb::dbNet_create [ord::get_db_block] [plain_name "scan_[$inst getName]_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -72,9 +78,9 @@ proc buffer_port {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
   set outer [$port getNet]
-  set inner [odb::dbNet_create $block "$port_name.buffered"]
+  set inner [odb::dbNet_create $block [plain_name "${port_name}_buffered"]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
-    "$port_name.buffer"]
+    [plain_name "${port_name}_buffer"]]
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED

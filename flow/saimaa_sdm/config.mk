@@ -55,14 +55,14 @@ export PDN_TCL = $(SAIMAA_SDM_HOOKS)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 0
-export POST_GLOBAL_PLACE_TCL = $(SAIMAA_SDM_HOOKS)/fence.tcl
-export POST_RESIZE_TCL = $(SAIMAA_SDM_HOOKS)/fence.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# tile clock latency at the slow corner, the placeholder's figure until the tile's run gives its own
 export TILE_CLOCK_LATENCY_PS ?= 220
 
 # routing

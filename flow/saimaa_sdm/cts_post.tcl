@@ -71,6 +71,5 @@ foreach inst [$block getInsts] {
 
 # port budgets count from the tree's mean arrival, so timing is repaired only now
 repair_timing_helper
-source [file join [file dirname [info script]] fence.tcl]
 detailed_placement
 check_placement -verbose

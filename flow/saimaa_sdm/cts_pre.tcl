@@ -15,10 +15,11 @@ foreach inst [$block getInsts] {
 }
 
 # spine trunk
-# One buffer at the west end of the spine, one in each column and one at the modulator, chained from west to
-# east. Each drives the next, its column's two tile clock pins and a tap buffer, under which the tree builder
-# grows the registers' tree. The tiles are clocked ahead of the registers by the tap and its subtree, against
-# the latency inside the tile.
+# The port drives a buffer at the west end of the spine, which feeds a driver at the spine's centre. That
+# drives one trunk wire along the spine to a buffer in each column, one at the west end and one at the
+# modulator, so that every stop sees the same two stages. Each stop drives its column's two tile clock pins
+# and a tap buffer, under which the tree builder grows the registers' tree. The tiles are clocked ahead of
+# the registers by the tap and its subtree, against the latency inside the tile.
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set clock_net [[$block findBTerm clk] getNet]
@@ -38,7 +39,7 @@ proc place_buffer {inst x y} {
 # sinks of the port's net, sorted to the stop nearest to each
 set sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getIoType] eq "INPUT"} {
+  if {[$iterm isInputSignal]} {
     lappend sinks $iterm
   }
 }
@@ -52,7 +53,19 @@ proc nearest_stop {x stops} {
   return $best
 }
 
-set previous $clock_net
+set root [odb::dbInst_create $block $trunk_master clock_root]
+place_buffer $root [lindex $stops 0] [expr {$geometry::spine_center - 0.54}]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+set centre [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_centre]
+place_buffer $centre [expr {([lindex $stops 0] + [lindex $stops end]) / 2}] [expr {$geometry::spine_center - 0.54}]
+set spine_net [odb::dbNet_create $block clock_spine]
+$spine_net setSigType CLOCK
+[$centre findITerm A] connect $root_net
+[$centre findITerm Y] connect $spine_net
+
 set ::clock_taps {}
 for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   set x [lindex $stops $stop]
@@ -60,7 +73,7 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   place_buffer $trunk $x $geometry::spine_center
   set trunk_net [odb::dbNet_create $block "clock_trunk_$stop"]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $previous
+  [$trunk findITerm A] connect $spine_net
   [$trunk findITerm Y] connect $trunk_net
 
   set tap [odb::dbInst_create $block $tap_master "clock_tap_$stop"]
@@ -82,7 +95,6 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
       $iterm connect $tap_net
     }
   }
-  set previous $trunk_net
 }
 
 # The tree builder then works only on the listed nets: the taps, the gated clocks below the clock gates and
@@ -97,6 +109,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
+# The tree builder splits -clk_nets on spaces, so the names go in as plain text, escapes kept.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}]
 utl::report "clock trunk: [llength $stops] stops, [llength $tree_nets] nets for the tree builder"

@@ -7,7 +7,7 @@ proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# The carrier or tile number is the first index in the instance name (g_tile[3].u_tile and the like).
+# The carrier or tile number is the first index in the instance name (carrier[3].tile, carrier[3].sram/memory).
 proc instance_index {inst} {
   if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
     utl::error FLW 901 "no index in the name of [$inst getName]"
@@ -42,8 +42,8 @@ foreach inst [instances_of fakeram7_256x32] {
 
 # modulator fence
 # The netlist is linked flat, so the modulator's instance is looked up in the synthesized netlist's top
-# module and its cells are those named under it. The fence is sized from their area at the fence utilization and
-# centred on the spine.
+# module and its cells are those named under it. The fence is sized from their area at the fence
+# utilization and centred on the spine.
 proc top_instances_of {module} {
   set netlist [open $::env(RESULTS_DIR)/1_2_yosys.v]
   set text [read $netlist]

@@ -20,7 +20,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 # M9 pairs repeat every 20 um, VSS 10 um after VDD, so that bumps on a 30 um array with alternating columns
 # all land on a strap of their own net (see the power sources of the sign-off configuration).
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset [expr {10.0 - 0.8 - $geometry::core_x0}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset [expr {10.0 - $geometry::core_x0}] \
+  -starts_with POWER
 
 # via stacks
 # V6 and V8 arrays at the default pitch break the cut spacing rules, so both get a wider cut pitch.

@@ -1,5 +1,6 @@
 # One corner is loaded per session, so that each view gets its own clock to output.
 source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
@@ -18,12 +19,13 @@ set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/sdm_tile_$corner.lib
 
 # The reservation blockages would merge into one M6 obstruction over the whole tile, so they
-# are dropped before the abstract is written and the reserved tracks stay open in it.
+# are dropped before the abstract is written. The default bloat also joins the wires beside a
+# stripe across it: shapes are written as they are, and the reserved tracks stay open.
 if {$corner eq "slow"} {
   foreach blockage [[ord::get_db_block] getObstructions] {
     if {[[[$blockage getBBox] getTechLayer] getName] eq "M6"} {
       odb::dbObstruction_destroy $blockage
     }
   }
-  write_abstract_lef $::env(RESULTS_DIR)/sdm_tile.lef
+  write_abstract_lef -bloat_factor 0 $::env(RESULTS_DIR)/sdm_tile.lef
 }
