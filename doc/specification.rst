@@ -427,6 +427,54 @@ Every register group with an enable is behind an ASAP7 integrated clock gate (``
 enable on ``scan_en``): the interpolator's sample registers, the CIC combs (one clock in eight), the
 configuration registers and a disabled carrier's datapath.
 
+Physical plan
+-------------
+
+Tile
+~~~~
+
+The tile is logic only, with a 3:2 outline sized for 56% utilization from its synthesized area with scan
+flip-flops, and routes on M1 to M6. At a depth of 128 the outline is 121.8 x 81.1 um. All pins lie on the
+south edge on M5, in the order of the data flow: ``scan_en``, ``scan_in``, ``rst_n``, ``feed_valid``,
+``feed_config`` and ``feed_data`` in the west half, ``clk`` at the centre, ``tile_out`` and ``scan_out`` in the
+east half.
+
+A third of the M6 tracks over the whole tile is reserved for the top. Of every 12 tracks (0.768 um), counted
+from the tile's first M6 track, tracks 4 to 7 are kept free by routing blockages across the full width, and
+the LEF abstract shows them open. The supply pins are 0.288 um M6 straps in the open tracks. The tile's height
+is an odd multiple of 0.032 um, so a mirrored copy placed on the top's M6 grid keeps its stripes on the top's
+tracks.
+
+Every tile port is registered at the pin on both sides, so the budget left after the 27 ps uncertainty
+(861.9 ps) is split evenly: 431 ps outside and 431 ps inside the tile, counted from the mean clock arrival.
+
+Top
+~~~
+
+The die is derived from the tile outline: from west to east an SRAM bank of two rows of four SRAMs at a
+14.85 um pitch (mirrored so that their pins face east) with a 6.48 um gap for hold buffers, four tile columns
+with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
+strip. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
+above the north tiles holds the buffers of the north scan ports. With the tile at 125.55 x 83.49 um the die
+is 646.5 x 184.4 um.
+
+Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
+edge beside the modulator, ``scan_*`` and ``test_mode`` on the north edge. The top routes signals up to M7.
+M8 and M9 carry a power mesh, M7 straps drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
+macro grid.
+
+The clock enters at the west end of the spine and feeds one buffer per column, which drives that column's tile
+clock pins and a tap for the column's registers. The SRAM clock pins hang on the register tree.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 1.0% in the tile and 2.0% in the top, because the drops
+of the levels add. The top is fed from a bump array of 30 um pitch whose columns alternate between VDD and VSS.
+The top's power run takes each tile's power from the tile's own sign-off run on the same workload, and each
+SRAM as 2 mW, so the current of all eight tiles flows in the top's grid. A tile power of zero in that run is an
+error.
+
 Coefficient table
 -----------------
 

@@ -54,14 +54,14 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
    * - top-1
      - ``saimaa_sdm``
      - 128
-     - placement (placeholder tile views)
-     - see :doc:`top-1`
-     - 
-     - not run
-     - not run
+     - clock tree trial (placeholder tile views)
+     - -52 placed, -3.7 after the tree
+     - not recorded
+     - -17
+     - 0
      - not run
      - 31,411 placed
-     -
+     - not recorded
 
 Records
 -------
@@ -71,5 +71,6 @@ Records
    tile-1
    tile-2
    tile-3
+   top-1
    sine-depth
    mutants

@@ -16,10 +16,18 @@ four tiles either side of the spine, and the modulator's fence at the east end (
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at full size, both
-levels are placed at the 1.125 GHz target, and the tile has been taken through clock tree synthesis and into
-routing once. No level has a routed database, GDS or full `signoff run` yet, so every check that needs one is
-open in `signoff/pending`.
+The design is not signed off. The RTL, the reference model and the testbench are complete at full size, and
+the bench passes on the RTL with the sustained workload at 4 bits every clock. Both levels are placed at the
+1.125 GHz target: the tile meets setup after placement, and the top misses by 52 ps on the modulator's loop
+after placement and by 3.7 ps after its clock tree, against placeholder tile views. The tile was routed once
+at the earlier 256-entry depth (0 DRC violations). No level has a routed database at the chosen depth, a GDS
+or a full `signoff run` yet, so every check that needs one is open in `signoff/pending`. Figures are from the
+commits and runs named in the table; the runs are described in `runs/runs.rst`.
+
+Open beyond sign-off itself: the top's own four scan chains are not swapped and stitched, the tile chains are
+not joined to the top's scan ports, the four-state Icarus simulation, the scan shift simulation, flat timing
+and the loop-path report from the routed top are not written yet, and coverage is not measured. RTL is not
+frozen.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -28,6 +36,9 @@ open in `signoff/pending`.
 | Bench on RTL | all runs pass | 11 of 11 | `signoff --only lock,design,bench`, CI run of commit 6fc851c |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control | `signoff --only mutants`, CI run of commit 6fc851c |
 | Tile setup slack, placed, SS, 5% OCV, 27 ps | at least 0 | 0 ps WNS, 0 TNS | tile flow `3_place`, commit 2903b48 (run 2) |
+| Top setup slack, placed, SS (placeholder tile views) | at least 0 | -52 ps after placement, -3.7 ps after the tree, modulator loop | top flow, run top-1 (estimate) |
+| Top hold slack after the tree (placeholder tile views) | at least 0 | -17 ps at tile feed pins | top flow, run top-1 (estimate) |
+| Top channels and spine | at most 10 um | 4.32 um channels, 9.76 um spine | `check_floorplan_top.tcl`, run top-1 |
 | Tile SLVT share | at most 35% | 21.8% | tile flow `3_place`, commit 2903b48 (run 2) |
 | Tile outline | 3:2 at 56% | 121.8 x 81.1 um, 56.0% at floorplan | tile flow `2_floorplan`, commit 2903b48 (run 2) |
 | Tile M6 reservation | a third of the tracks | 423 of 1267 tracks (33.4%) | `check_floorplan_tile.tcl`, commit 2903b48 |
