@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all check-model vectors bench mutants coverage early floorplan-check ci signoff views clean
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check fourstate ci signoff views clean
 
 all: views
 
@@ -19,6 +19,11 @@ check-model:
 
 vectors:
 	$(PYTHON) model/make_vectors.py
+
+# four-state simulation from reset (Icarus)
+
+fourstate:
+	bash scripts/fourstate.sh
 
 # sign-off command, one folder per partial run
 
@@ -57,6 +62,7 @@ top-placed:
 
 ci:
 	$(MAKE) check-model
+	$(MAKE) fourstate
 	$(MAKE) bench
 	$(MAKE) -j 3 mutants tile-placed top-placed NUM_CORES=4
 	$(MAKE) early
@@ -71,6 +77,7 @@ signoff:
 	$(MAKE) top-cts top-route top-final TOP_TILE_VIEWS=build/sdm_tile/results
 	signoff run signoff/sdm_tile.toml
 	signoff run signoff/saimaa_sdm.toml
+	$(MAKE) fourstate
 
 clean:
 	rm -rf build/*

@@ -74,3 +74,13 @@ Records
    top-1
    sine-depth
    mutants
+
+Own checks seen failing
+-----------------------
+
+``scripts/fourstate.sh`` was run on a copy of the RTL whose egress valid register had lost its reset and held
+its value: it reported ``FOURSTATE FAIL: 128 unknown control outputs`` and exited 1. On the RTL it reports
+``FOURSTATE PASS: 599 clocks without an unknown control output``. The floorplan checks were seen failing on a
+tile configuration with ``MAX_ROUTING_LAYER = M7`` and 3 reserved tracks of 12 (2 failures), a tile database
+with one M6 stripe and one scan connection removed (5 failures), and a top with one south tile and one SRAM
+in R0 and ``MAX_ROUTING_LAYER = M8`` (6 failures).

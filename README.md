@@ -25,7 +25,7 @@ or a full `signoff run` yet, so every check that needs one is open in `signoff/p
 commits and runs named in the table; the runs are described in `runs/runs.rst`.
 
 Open beyond sign-off itself: the top's own four scan chains are not swapped and stitched, the tile chains are
-not joined to the top's scan ports, the four-state Icarus simulation, the scan shift simulation, flat timing
+not joined to the top's scan ports, the scan shift simulation, flat timing
 and the loop-path report from the routed top are not written yet, and coverage is not measured. RTL is not
 frozen.
 
@@ -39,6 +39,7 @@ frozen.
 | Top setup slack, placed, SS (placeholder tile views) | at least 0 | -52 ps after placement, -3.7 ps after the tree, modulator loop | top flow, run top-1 (estimate) |
 | Top hold slack after the tree (placeholder tile views) | at least 0 | -17 ps at tile feed pins | top flow, run top-1 (estimate) |
 | Top channels and spine | at most 10 um | 4.32 um channels, 9.76 um spine | `check_floorplan_top.tcl`, run top-1 |
+| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh` |
 | Tile SLVT share | at most 35% | 21.8% | tile flow `3_place`, commit 2903b48 (run 2) |
 | Tile outline | 3:2 at 56% | 121.8 x 81.1 um, 56.0% at floorplan | tile flow `2_floorplan`, commit 2903b48 (run 2) |
 | Tile M6 reservation | a third of the tracks | 423 of 1267 tracks (33.4%) | `check_floorplan_tile.tcl`, commit 2903b48 |
@@ -78,6 +79,7 @@ the project's sign-off: only `SIGNOFF PASS` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make check-model` | model self-tests, state bounds and the latency table |
+| `make fourstate` | four-state simulation (Icarus) from reset: no control output may be unknown |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make tile-placed`, `make top-placed` | each level from synthesis through placement |
