@@ -86,5 +86,6 @@ the project's sign-off: only `SIGNOFF PASS` counts as signed off.
 | `make ci` | the CI run: model, bench, mutants, both flows through placement, `signoff --early`, floorplan checks |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 
-The test command is `bash .ci/run`, which installs what it needs and calls `make ci`. A run of the flow takes
+The test command is `bash .ci/run`, which installs what it needs and calls `make ci`; on a clean clone it
+took about 18 minutes and passed. A run of the flow takes
 4 cores per level; `NUM_CORES` sets it.
