@@ -10,7 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
 # scan enable held low in the functional mode
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow exports FLOW_SCAN_EN_FREE and reads this file with scan_en free,
+# so that the shift paths are timed at this clock too and get hold repair with the rest.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test mode held low, so the reset synchronizers work
 set_case_analysis 0 [get_ports test_mode]
 

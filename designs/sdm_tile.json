@@ -49,6 +49,7 @@
       "rtl/sdm_status_sync.sv",
       "rtl/sdm_sum_tree.sv",
       "rtl/sdm_sync.sv",
+      "tb/models/fakeram7_256x32.v",
       "tb/saimaa_sdm_tb.sv"
     ],
     "inc": [],

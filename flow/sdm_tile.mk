@@ -42,3 +42,5 @@ tile-abstract:
 	  RUN_LOG_NAME_STEM=abstract_slow
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=fast \
 	  RUN_LOG_NAME_STEM=abstract_fast
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=typical \
+	  RUN_LOG_NAME_STEM=abstract_typical

@@ -25,8 +25,11 @@ module saimaa_sdm
   output logic [35:0] scan_out
 );
 
-  // scan chains are stitched by the flow
-  assign scan_out = '0;
+  // scan chains
+  // The tiles' chains come out on bits 0 to 31. The flow stitches the top's own chains to bits 32 to 35.
+  logic [4*CARRIERS-1:0] tile_scan_out;
+
+  assign scan_out = {4'b0000, tile_scan_out};
 
   // resets
   logic core_reset_n;
@@ -314,7 +317,7 @@ module saimaa_sdm
       .tile_out   (tile_out[c*4*TILE_WIDTH +: 4*TILE_WIDTH]),
       .scan_en    (scan_en),
       .scan_in    (scan_in[4*c +: 4]),
-      .scan_out   ()
+      .scan_out   (tile_scan_out[4*c +: 4])
     );
   end
 

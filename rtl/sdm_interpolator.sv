@@ -165,7 +165,6 @@ module sdm_interpolator
     .reset        (reset),
     .multiplicand (pair),
     .multiplier   (coefficient),
-    .negate       (1'b0),
     .product_sum  (product_sum),
     .product_carry(product_carry)
   );

@@ -43,7 +43,6 @@ module sdm_mixer (
       .reset        (reset),
       .multiplicand (in_phase[j]),
       .multiplier   (cosine[j]),
-      .negate       (1'b0),
       .product_sum  (in_phase_sum),
       .product_carry(in_phase_carry)
     );
@@ -52,13 +51,13 @@ module sdm_mixer (
     sdm_multiplier #(
       .MULTIPLICAND_WIDTH(18),
       .PRODUCT_WIDTH     (PRODUCT_WIDTH),
-      .ADDEND            (ROUNDING)
+      .ADDEND            (ROUNDING),
+      .NEGATE            (1'b1)
     ) quadrature_multiplier (
       .clk          (pipeline_clk),
       .reset        (reset),
       .multiplicand (quadrature[j]),
       .multiplier   (sine[j]),
-      .negate       (1'b1),
       .product_sum  (quadrature_sum),
       .product_carry(quadrature_carry)
     );

@@ -174,6 +174,10 @@ module sdm_modulator
     return result + extra;
   endfunction
 
+  function automatic int widest(input int first, input int second);
+    return (first > second) ? first : second;
+  endfunction
+
   function automatic int signed_width(input longint bound);
     int result;
     result = 1;
@@ -257,6 +261,18 @@ module sdm_modulator
   localparam int WIDTH_3 = signed_width(held_bound(3));
   localparam int WIDTH_4 = signed_width(held_bound(4));
   localparam int BASE_WIDTH = LOOP_X4_WIDTH + 1;
+  localparam int TABLE_WIDTH = widest(widest(WIDTH_1, WIDTH_2), widest(widest(WIDTH_3, WIDTH_4), BASE_WIDTH));
+
+  // entry of a decision table picked by the one-hot decision register
+  function automatic logic [TABLE_WIDTH-1:0] lookup(input logic [15:0][TABLE_WIDTH-1:0] entries,
+                                                    input logic [15:0] select);
+    logic [TABLE_WIDTH-1:0] result;
+    result = '0;
+    for (int e = 0; e < 16; e++) begin
+      result = result | (entries[e] & {TABLE_WIDTH{select[e]}});
+    end
+    return result;
+  endfunction
 
   // input register and start
 
@@ -317,6 +333,8 @@ module sdm_modulator
   // four decisions in the decision register, so a decision reaches the next state only through
   // tables indexed by that register. The base registers contain twice the quantizer inputs that
   // the held state gives for the four samples, in carry-save form, one clock ahead.
+  // The decisions are also kept one-hot, so that each table bit is an OR of register outputs
+  // rather than a function decoded after them.
 
   logic signed [WIDTH_1-1:0] held_1;
   logic signed [WIDTH_2-1:0] held_2;
@@ -325,25 +343,26 @@ module sdm_modulator
   logic [BASE_WIDTH-1:0]     base_sum [4];
   logic [BASE_WIDTH-1:0]     base_carry [4];
   logic [3:0]                decision;
+  logic [15:0]               decision_select;
 
   // decision tables
+  // A speculation entry holds the held state's decision offset and the history offset of the
+  // earlier samples together, so each speculative sign needs one carry-save row.
 
-  logic [BASE_WIDTH-1:0] held_table [4][16];
-  logic [BASE_WIDTH-1:0] base_table [4][16];
-  logic [WIDTH_1-1:0]    update_table_1 [16];
-  logic [WIDTH_2-1:0]    update_table_2 [16];
-  logic [WIDTH_3-1:0]    update_table_3 [16];
-  logic [WIDTH_4-1:0]    update_table_4 [16];
+  logic [15:0][TABLE_WIDTH-1:0] speculation_table [4][8];
+  logic [15:0][TABLE_WIDTH-1:0] base_table [4];
+  logic [15:0][TABLE_WIDTH-1:0] update_table [1:4];
 
   for (genvar e = 0; e < 16; e++) begin : tables
     for (genvar j = 0; j < 4; j++) begin : sample
-      assign held_table[j][e] = BASE_WIDTH'(held_offset(j, 4'(e)));
-      assign base_table[j][e] = BASE_WIDTH'(base_update_offset(j, 4'(e)));
+      for (genvar h = 0; h < 8; h++) begin : history
+        assign speculation_table[j][h][e] = TABLE_WIDTH'(held_offset(j, 4'(e)) + history_offset(j, h));
+      end
+      assign base_table[j][e] = TABLE_WIDTH'(base_update_offset(j, 4'(e)));
     end
-    assign update_table_1[e] = WIDTH_1'(update_offset(1, 4'(e)));
-    assign update_table_2[e] = WIDTH_2'(update_offset(2, 4'(e)));
-    assign update_table_3[e] = WIDTH_3'(update_offset(3, 4'(e)));
-    assign update_table_4[e] = WIDTH_4'(update_offset(4, 4'(e)));
+    for (genvar k = 1; k <= 4; k++) begin : coordinate
+      assign update_table[k][e] = TABLE_WIDTH'(update_offset(k, 4'(e)));
+    end
   end
 
   // speculative signs, one for every history of the earlier samples of the clock
@@ -353,27 +372,19 @@ module sdm_modulator
   logic [7:0] positive [4];
 
   for (genvar j = 0; j < 4; j++) begin : speculate
-    logic [BASE_WIDTH-1:0] sum;
-    logic [BASE_WIDTH-1:0] carry;
-
-    sdm_carry_save_adder #(.WIDTH(BASE_WIDTH)) held_reduce (
-      .first (base_sum[j]),
-      .second(base_carry[j]),
-      .third (held_table[j][decision]),
-      .sum   (sum),
-      .carry (carry)
-    );
-
     for (genvar h = 0; h < 8; h++) begin : history
       if (h < (1 << j)) begin : used
+        logic [BASE_WIDTH-1:0] offset;
         logic [BASE_WIDTH-1:0] history_sum;
         logic [BASE_WIDTH-1:0] history_carry;
         logic [BASE_WIDTH-1:0] quantizer;
 
+        assign offset = BASE_WIDTH'(lookup(speculation_table[j][h], decision_select));
+
         sdm_carry_save_adder #(.WIDTH(BASE_WIDTH)) history_reduce (
-          .first (sum),
-          .second(carry),
-          .third (BASE_WIDTH'(history_offset(j, h))),
+          .first (base_sum[j]),
+          .second(base_carry[j]),
+          .third (offset),
           .sum   (history_sum),
           .carry (history_carry)
         );
@@ -400,6 +411,12 @@ module sdm_modulator
   assign decision_3 = positive[3][{decision_2, decision_1, decision_0}];
   assign decision_next = {decision_3, decision_2, decision_1, decision_0};
 
+  logic [15:0] decision_select_next;
+
+  for (genvar e = 0; e < 16; e++) begin : select
+    assign decision_select_next[e] = decision_next == 4'(e);
+  end
+
   // held state update
 
   logic [WIDTH_1-1:0] held_sum_1;
@@ -412,25 +429,25 @@ module sdm_modulator
   logic [WIDTH_4-1:0] held_carry_4;
 
   sdm_carry_save_tree #(.WIDTH(WIDTH_1), .COUNT(3)) held_update_1 (
-    .operands({update_table_1[decision], held_term_1, held_1}),
+    .operands({WIDTH_1'(lookup(update_table[1], decision_select)), held_term_1, held_1}),
     .sum     (held_sum_1),
     .carry   (held_carry_1)
   );
 
   sdm_carry_save_tree #(.WIDTH(WIDTH_2), .COUNT(4)) held_update_2 (
-    .operands({update_table_2[decision], held_term_2, WIDTH_2'(held_1) << 2, held_2}),
+    .operands({WIDTH_2'(lookup(update_table[2], decision_select)), held_term_2, WIDTH_2'(held_1) << 2, held_2}),
     .sum     (held_sum_2),
     .carry   (held_carry_2)
   );
 
   sdm_carry_save_tree #(.WIDTH(WIDTH_3), .COUNT(4)) held_update_3 (
-    .operands({update_table_3[decision], held_term_3, WIDTH_3'(held_2) << 3, held_3}),
+    .operands({WIDTH_3'(lookup(update_table[3], decision_select)), held_term_3, WIDTH_3'(held_2) << 3, held_3}),
     .sum     (held_sum_3),
     .carry   (held_carry_3)
   );
 
   sdm_carry_save_tree #(.WIDTH(WIDTH_4), .COUNT(4)) held_update_4 (
-    .operands({update_table_4[decision], held_term_4, WIDTH_4'(held_3) << 2, held_4}),
+    .operands({WIDTH_4'(lookup(update_table[4], decision_select)), held_term_4, WIDTH_4'(held_3) << 2, held_4}),
     .sum     (held_sum_4),
     .carry   (held_carry_4)
   );
@@ -465,7 +482,7 @@ module sdm_modulator
     end
 
     assign operands[COUNT-2] = base_term[j];
-    assign operands[COUNT-1] = base_table[j][decision];
+    assign operands[COUNT-1] = BASE_WIDTH'(lookup(base_table[j], decision_select));
 
     sdm_carry_save_tree #(.WIDTH(BASE_WIDTH), .COUNT(COUNT)) reduce (
       .operands(operands),
@@ -487,6 +504,7 @@ module sdm_modulator
         base_carry[j] <= '0;
       end
       decision <= START_DECISIONS;
+      decision_select <= 16'b1 << START_DECISIONS;
     end else begin
       held_1 <= held_sum_1 + held_carry_1;
       held_2 <= held_sum_2 + held_carry_2;
@@ -497,6 +515,7 @@ module sdm_modulator
         base_carry[j] <= base_carry_next[j];
       end
       decision <= decision_next;
+      decision_select <= decision_select_next;
     end
   end
 

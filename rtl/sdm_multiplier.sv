@@ -1,13 +1,13 @@
 module sdm_multiplier #(
   parameter int MULTIPLICAND_WIDTH = 18,
   parameter int PRODUCT_WIDTH = 34,
-  parameter logic [PRODUCT_WIDTH-1:0] ADDEND = '0
+  parameter logic [PRODUCT_WIDTH-1:0] ADDEND = '0,
+  parameter logic NEGATE = 1'b0
 ) (
   input  logic                                 clk,
   input  logic                                 reset,
   input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic signed [15:0]                   multiplier,
-  input  logic                                 negate,
   output logic        [PRODUCT_WIDTH-1:0]      product_sum,
   output logic        [PRODUCT_WIDTH-1:0]      product_carry
 );
@@ -42,7 +42,7 @@ module sdm_multiplier #(
     assign bits = padded[2*digit+:3];
     assign select_one[digit] = bits[1] ^ bits[0];
     assign select_two[digit] = (bits == 3'b011) | (bits == 3'b100);
-    assign select_negative[digit] = bits[2] ^ negate;
+    assign select_negative[digit] = bits[2] ^ NEGATE;
   end
 
   // partial product rows

@@ -121,6 +121,7 @@ proc scan_stitch {flops inputs outputs column_um} {
       lappend walk [list $flop $index $height]
     }
     set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
+    set walk [away_from_end $walk]
 
     set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
     foreach entry $walk {
@@ -151,4 +152,43 @@ proc remove_undriven_tie {net} {
       return
     }
   }
+}
+
+# A chain must not end on a synchronizer's first stage, which would then drive the scan output
+# straight from a flop that can go metastable. Such a flop changes places with the one before it.
+proc away_from_end {walk} {
+  for {set last [expr {[llength $walk] - 1}]} {$last > 0} {incr last -1} {
+    set name [[lindex $walk $last 0] getName]
+    if {![string match *_sync*first* $name]} {
+      break
+    }
+  }
+  if {$last == [llength $walk] - 1} {
+    return $walk
+  }
+  set tail [lrange $walk $last end]
+  return [concat [lrange $walk 0 $last-1] [lrange $tail 1 end] [list [lindex $tail 0]]]
+}
+
+# the clock port that a flop's clock pin traces back to, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock of [$inst getName] has no driver on [$net getName]"
+    }
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$cell findITerm $input] getNet]
+  }
+  error "clock of [$inst getName] not traced to a port"
 }

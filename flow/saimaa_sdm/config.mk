@@ -15,6 +15,7 @@ export VERILOG_FILES = $(filter-out %/sdm_tile.sv,$(SAIMAA_SDM_RTL))
 export VERILOG_INCLUDE_DIRS = $(SAIMAA_SDM_ROOT)/rtl
 export SDC_FILE = $(SAIMAA_SDM_ROOT)/constraints/saimaa_sdm.func.sdc
 export SAIMAA_SDM_SDC = $(SDC_FILE)
+export FLOW_SCAN_EN_FREE = 1
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 
 # synthesis
@@ -50,11 +51,14 @@ export FOOTPRINT_TCL = $(SAIMAA_SDM_HOOKS)/floorplan.tcl
 # A row halo of 2.16 um on either side of a tile leaves no rows in the 4.32 um channels between tiles.
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(SAIMAA_SDM_HOOKS)/post_floorplan.tcl
 export PDN_TCL = $(SAIMAA_SDM_HOOKS)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_TCL = $(SAIMAA_SDM_HOOKS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SAIMAA_SDM_HOOKS)/post_detail_place.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -19,6 +19,8 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# read only when the typical timing view is written
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 
 # synthesis
