@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all check-model vectors bench mutants coverage early floorplan-check fourstate ci signoff views clean
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff views clean
 
 all: views
 
@@ -37,10 +37,18 @@ mutants:
 
 coverage:
 	signoff run signoff/saimaa_sdm.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run signoff/sdm_tile.toml --only coverage --out $(SIGNOFF_OUT)/coverage_tile
 
 early:
 	signoff run signoff/sdm_tile.toml --early build/sdm_tile/results/3_place.odb --out $(SIGNOFF_OUT)/sdm_tile.early
 	signoff run signoff/saimaa_sdm.toml --early build/saimaa_sdm/results/3_place.odb --out $(SIGNOFF_OUT)/saimaa_sdm.early
+
+VT_TILE_ODB ?= build/sdm_tile/results/6_final.odb
+VT_TOP_ODB ?= build/saimaa_sdm/results/6_final.odb
+
+vt-share:
+	ODB=$(VT_TILE_ODB) openroad -exit -no_init scripts/check_vt_share.tcl
+	ODB=$(VT_TOP_ODB) openroad -exit -no_init scripts/check_vt_share.tcl
 
 floorplan-check:
 	openroad -exit -no_init scripts/check_floorplan_tile.tcl
@@ -64,9 +72,10 @@ ci:
 	$(MAKE) check-model
 	$(MAKE) fourstate
 	$(MAKE) bench
-	$(MAKE) -j 3 mutants tile-placed top-placed NUM_CORES=4
+	$(MAKE) -j 4 mutants coverage tile-placed top-placed NUM_CORES=4
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) vt-share VT_TILE_ODB=build/sdm_tile/results/3_place.odb VT_TOP_ODB=build/saimaa_sdm/results/3_place.odb
 
 # every level from a clean checkout to GDS, then the command and the project's own checks
 

@@ -452,9 +452,9 @@ Top
 ~~~
 
 The die is derived from the tile outline: from west to east an SRAM bank of two rows of four SRAMs at a
-14.85 um pitch (mirrored so that their pins face east) with a 6.48 um gap for hold buffers, four tile columns
-with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
-strip. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
+14.85 um pitch with a 6.48 um gap for hold buffers, four tile columns with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
+strip. The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
+faces east and every SRAM clock pin faces the logic between the rows. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
 above the north tiles holds the buffers of the north scan ports. With the tile at 125.55 x 83.49 um the die
 is 646.5 x 184.4 um.
 

@@ -66,8 +66,10 @@ export PRE_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# tile clock latency at the slow corner, the placeholder's figure until the tile's run gives its own
-export TILE_CLOCK_LATENCY_PS ?= 220
+# mean clock arrival at the tile's registers at the slow corner, from the tile's view session, or
+# the placeholder's figure
+TILE_LATENCY_FILE = $(TILE_VIEWS)/sdm_tile_clock_latency_slow.txt
+export TILE_CLOCK_LATENCY_PS ?= $(if $(wildcard $(TILE_LATENCY_FILE)),$(shell cat $(TILE_LATENCY_FILE)),220)
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -54,20 +54,57 @@ foreach pin $::sram_clock_pins {
 }
 utl::report "sram clock pins on the register tree: [llength $::sram_clock_pins]"
 
-# tile clock lead
-# The tiles hang on the trunk, ahead of the registers by their tap and its subtree. The lead is reported at
-# the slow corner against the tile's own latency (TILE_CLOCK_LATENCY_PS, from its timing view).
+# tile clock balance
+# The tiles hang on the trunk, and their registers sit behind the tile's own tree, whose mean
+# latency TILE_CLOCK_LATENCY_PS comes from the tile's timing view session. The registers here are
+# held back by a buffer chain ahead of each tap until they arrive with the tile's registers, so
+# that the feed and sum paths across the tile edge see no skew. A BUFx12f stage driving the next
+# one takes about 16.5 ps at the slow corner.
+proc tile_lead {} {
+  set registers [mean_clock_arrival clk slow]
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sdm_tile"} continue
+    set pin [get_pins [$inst getName]/clk]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set total [expr {$total + [sta::time_sta_ui $arrival]}]
+    incr count
+  }
+  return [expr {$registers - $total / $count}]
+}
+
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SAIMAA_SDM_SDC)
-set registers [mean_clock_arrival clk slow]
+set lead [tile_lead]
+set stages [expr {max(0, round(($::env(TILE_CLOCK_LATENCY_PS) - $lead) / 16.5))}]
+utl::report [format "tile clock lead %.1f ps before balancing, tile latency %s ps: %d stages a tap" \
+  $lead $::env(TILE_CLOCK_LATENCY_PS) $stages]
+
+set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sdm_tile"} continue
-  set pin [get_pins [$inst getName]/clk]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-  utl::report [format "tile %s clock lead %.1f ps over the registers, tile latency %s ps" [$inst getName] \
-    [expr {$registers - [sta::time_sta_ui $arrival]}] $::env(TILE_CLOCK_LATENCY_PS)]
+  if {![string match clock_tap_* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  $input disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $stage_master "[$inst getName]_delay_$stage"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$inst getName]_delay_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $input connect $net
 }
+detailed_placement
+
+estimate_parasitics -placement
+read_sdc $::env(SAIMAA_SDM_SDC)
+utl::report [format "tile clock lead %.1f ps after balancing" [tile_lead]]
 
 # port budgets count from the tree's mean arrival, so timing is repaired only now
 repair_timing_helper

@@ -18,6 +18,11 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/sdm_tile_$corner.lib
 
+# mean clock arrival at the registers, which the top balances its own registers against
+set latency [open $::env(RESULTS_DIR)/sdm_tile_clock_latency_$corner.txt w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 # The reservation blockages would merge into one M6 obstruction over the whole tile, so they
 # are dropped before the abstract is written. The default bloat also joins the wires beside a
 # stripe across it: shapes are written as they are, and the reserved tracks stay open.
