@@ -15,9 +15,9 @@ foreach inst [$block getInsts] {
 }
 
 # spine trunk
-# The port drives a buffer at the west end of the spine, which feeds a driver at the spine's centre. That
-# drives one trunk wire along the spine to a buffer in each column, one at the west end and one at the
-# modulator, so that every stop sees the same two stages. Each stop drives its column's two tile clock pins
+# The port drives a buffer at the west end of the spine, which feeds a driver at the spine's centre and
+# one driver for each half of the spine. These drive a buffer in each column, one at the west end and
+# one at the modulator, so that every stop sees the same stages. Each stop drives its column's two tile clock pins
 # and a tap buffer, under which the tree builder grows the registers' tree. The tiles are clocked ahead of
 # the registers by the tap and its subtree, against the latency inside the tile.
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -61,10 +61,26 @@ $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
 set centre [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_centre]
 place_buffer $centre [expr {([lindex $stops 0] + [lindex $stops end]) / 2}] [expr {$geometry::spine_center - 0.54}]
-set spine_net [odb::dbNet_create $block clock_spine]
-$spine_net setSigType CLOCK
+set centre_net [odb::dbNet_create $block clock_spine]
+$centre_net setSigType CLOCK
 [$centre findITerm A] connect $root_net
-[$centre findITerm Y] connect $spine_net
+[$centre findITerm Y] connect $centre_net
+
+# One wire along the whole spine left the end stops about 90 ps behind the middle ones, so each
+# half of the spine has its own driver, at the middle of its stops.
+set half_count [expr {[llength $stops] / 2}]
+set half_nets {}
+foreach half {0 1} {
+  set members [expr {$half ? [lrange $stops $half_count end] : [lrange $stops 0 $half_count-1]}]
+  set x [expr {([lindex $members 0] + [lindex $members end]) / 2}]
+  set driver [odb::dbInst_create $block $trunk_master "clock_half_$half"]
+  place_buffer $driver $x [expr {$geometry::spine_center - 0.54}]
+  set net [odb::dbNet_create $block "clock_half_$half"]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $centre_net
+  [$driver findITerm Y] connect $net
+  lappend half_nets $net
+}
 
 set ::clock_taps {}
 for {set stop 0} {$stop < [llength $stops]} {incr stop} {
@@ -73,7 +89,7 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   place_buffer $trunk $x $geometry::spine_center
   set trunk_net [odb::dbNet_create $block "clock_trunk_$stop"]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $spine_net
+  [$trunk findITerm A] connect [lindex $half_nets [expr {$stop >= $half_count}]]
   [$trunk findITerm Y] connect $trunk_net
 
   set tap [odb::dbInst_create $block $tap_master "clock_tap_$stop"]
