@@ -16,7 +16,7 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TILE_DONT_USE)' \
   $(TILE_ARGS)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-image
 
 tile-synth:
 	$(TILE_ORFS) clean_synth synth
@@ -44,3 +44,10 @@ tile-abstract:
 	  RUN_LOG_NAME_STEM=abstract_fast
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=typical \
 	  RUN_LOG_NAME_STEM=abstract_typical
+
+# picture of a stage's database, for example make tile-image TILE_STAGE=6_final
+TILE_STAGE ?= 6_final
+tile-image:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/saimaa_sdm/image.tcl \
+	  TOP_IMAGE_ODB=$(TILE_WORK)/results/$(TILE_STAGE).odb TOP_IMAGE=$(TILE_WORK)/$(TILE_STAGE).png \
+	  RUN_LOG_NAME_STEM=image_$(TILE_STAGE)

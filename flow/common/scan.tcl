@@ -98,7 +98,9 @@ proc buffer_port {port_name} {
 # Stitch the flops into one chain per input port, by location. The flops are cut into bands
 # of equal count from south to north, and each band is walked in columns of column_um,
 # alternately north and south, from west to east. Chain i runs from inputs[i] to outputs[i].
-proc scan_stitch {flops inputs outputs column_um} {
+# With fold set, the north half of each band is walked back from east to west, so that a chain
+# ends near its start.
+proc scan_stitch {flops inputs outputs column_um {fold 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set column [expr {round($column_um * $dbu)}]
@@ -112,8 +114,10 @@ proc scan_stitch {flops inputs outputs column_um} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
+    set band [lrange $by_height $first $last]
+    set turn [expr {$fold ? [llength $band] / 2 : [llength $band]}]
     set walk {}
-    foreach entry [lrange $by_height $first $last] {
+    foreach entry [lrange $band 0 $turn-1] {
       set flop [lindex $entry 0]
       lassign [$flop getLocation] x y
       set index [expr {$x / $column}]
@@ -121,6 +125,15 @@ proc scan_stitch {flops inputs outputs column_um} {
       lappend walk [list $flop $index $height]
     }
     set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
+    set back {}
+    foreach entry [lrange $band $turn end] {
+      set flop [lindex $entry 0]
+      lassign [$flop getLocation] x y
+      set index [expr {-($x / $column)}]
+      set height [expr {$index % 2 ? -$y : $y}]
+      lappend back [list $flop $index $height]
+    }
+    set walk [concat $walk [lsort -integer -index 1 [lsort -integer -index 2 $back]]]
     set walk [away_from_end $walk]
 
     set previous [[$block findBTerm [lindex $inputs $chain]] getNet]

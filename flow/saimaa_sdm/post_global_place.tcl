@@ -11,9 +11,10 @@ foreach flop [scan_flops] {
     default {utl::error FLW 920 "[$flop getName] is on neither clk nor pclk"}
   }
 }
+# The ports lie above the SRAM bank at the west end, so the chains fold back to end there.
 set core_lengths [scan_stitch $core_flops {scan_in[32] scan_in[33] scan_in[34]} \
-  {scan_out[32] scan_out[33] scan_out[34]} 8.64]
-set apb_lengths [scan_stitch $apb_flops {scan_in[35]} {scan_out[35]} 8.64]
+  {scan_out[32] scan_out[33] scan_out[34]} 8.64 1]
+set apb_lengths [scan_stitch $apb_flops {scan_in[35]} {scan_out[35]} 8.64 1]
 utl::report "scan chain lengths: clk $core_lengths, pclk $apb_lengths"
 
 # port buffers
