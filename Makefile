@@ -77,16 +77,43 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) vt-share VT_TILE_ODB=build/sdm_tile/results/3_place.odb VT_TOP_ODB=build/saimaa_sdm/results/3_place.odb
 
+# the project's own checks on the final databases, each run even when another fails (make -k)
+
+OWN_CHECKS = check-fourstate check-scan-tile check-scan-top check-flat-timing check-loop-paths \
+  vt-share floorplan-final
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+check-fourstate:
+	bash scripts/fourstate.sh
+
+check-scan-tile:
+	bash scripts/scan_shift.sh tile
+
+check-scan-top:
+	bash scripts/scan_shift.sh top
+
+check-flat-timing:
+	sh scripts/flat_timing.sh
+
+check-loop-paths:
+	sta -no_init -no_splash -exit scripts/loop_paths.tcl
+
+floorplan-final:
+	TILE_ABSTRACT=1 openroad -exit -no_init scripts/check_floorplan_tile.tcl
+	TOP_ODB=build/saimaa_sdm/results/6_final.odb openroad -exit -no_init scripts/check_floorplan_top.tcl
+
 # every level from a clean checkout to GDS, then the command and the project's own checks
 
 signoff:
 	$(MAKE) tile-placed
 	$(MAKE) tile-cts tile-route tile-final tile-abstract
-	$(MAKE) top-placed TOP_TILE_VIEWS=build/sdm_tile/results
-	$(MAKE) top-cts top-route top-final TOP_TILE_VIEWS=build/sdm_tile/results
-	signoff run signoff/sdm_tile.toml
-	signoff run signoff/saimaa_sdm.toml
-	$(MAKE) fourstate
+	$(MAKE) top-placed
+	$(MAKE) top-cts top-route top-final
+	signoff run signoff/sdm_tile.toml -j $(NUM_CORES) --record
+	signoff run signoff/saimaa_sdm.toml -j $(NUM_CORES) --record
+	$(MAKE) -k own-checks
 
 clean:
 	rm -rf build/*

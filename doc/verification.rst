@@ -317,8 +317,35 @@ It takes about 20 s. Any change of the coefficients, of the pipeline constants o
 Known gaps
 ----------
 
-The mutant check leaves one survivor: the status crossing's take strobe inverted
+The mutant check of the top leaves one survivor: the status crossing's take strobe inverted
 (``rtl/sdm_status_sync.sv``). With it, the APB copy of a counter can show the correct new value after a core
 reset about 5 ``pclk`` cycles earlier than the design does. Both lie within the 20 ``pclk`` lag that the
 interface allows, so no test at the ports can tell them apart. The guard that it removes matters only against
 a torn value at a core reset, which the simulation of the synchronizers does not produce.
+
+The mutant check of ``sdm_tile`` leaves three survivors, all in ``rtl/sdm_tile_control.sv``. Each changes
+``tile_out`` only for a feed that the top never sends, so no test at the ports can see it. The check cannot
+prove them equivalent because it drives the tile's feed pins freely.
+
+Without the reset of ``enable_delay``, the delay line keeps shifting during a core reset. With ``feed_valid``
+low, ``sample_run`` repeats ``enable_delay[1]``, so the line fills with the carrier's enable at the start of
+the reset, and an enabled tile leaves the reset with ``back_run`` and ``output_enable`` high. Its datapath is
+cleared all the same, because the reset sets ``front_reset`` and ``back_reset`` directly. Until the first
+``feed_valid``, in frame F0 + 1, the tile gets no sample, no ``frame_phase`` bit and no frequency load, so the
+CIC and the NCO stay at zero and the mixer multiplies the table's output by zero. From that ``feed_valid`` on,
+``sample_run`` comes from ``pending_enable`` as in the design. The stale upper taps then only start the back
+end up to four clocks early, or repeat the disable sequence, on a datapath that is still zero.
+
+Without the reset of ``pending_enable``, the tile keeps the enable of the last control word across a core
+reset. The value is read only in a clock with ``feed_valid``. After a core reset the feeder sends the
+configuration words in every frame from F0 on and the first ``feed_valid`` in F0 + 1 (:doc:`specification`,
+Feeder and tiles), so a new control word has always replaced the stale value before it is used.
+
+With ``|frame_phase[6:4]`` stuck at 1, ``comb_prepare`` follows ``sample_run`` in every clock instead of only
+in ``frame_phase`` bits 4 to 6 and 12 to 14. The registers that it clocks (``difference``, ``partial`` and
+``partial_five`` in ``sdm_cic``) depend only on ``previous``, which changes only with ``comb_load`` (bits 3
+and 11), and three loads in a row settle them. The design gives every comb load three prepare clocks before
+the next one, so each extra load of the mutant writes the value already held. Because ``sample_run`` changes
+only with ``feed_valid``, a frame makes all of its loads and prepares or none. Fewer than three prepare clocks
+between two loads would need ``feed_valid`` at other than 16-clock intervals while the carrier is enabled,
+which the specification excludes (:doc:`specification`, Feeder and tiles).
