@@ -84,3 +84,42 @@ its value: it reported ``FOURSTATE FAIL: 128 unknown control outputs`` and exite
 tile configuration with ``MAX_ROUTING_LAYER = M7`` and 3 reserved tracks of 12 (2 failures), a tile database
 with one M6 stripe and one scan connection removed (5 failures), and a top with one south tile and one SRAM
 in R0 and ``MAX_ROUTING_LAYER = M8`` (6 failures).
+
+``scripts/scan_shift.sh`` was run on a copy of the final tile netlist in which the SI pin of
+``path[0].interpolator/even_sum[10]$_DFF_P_`` (chain 1) had been moved onto the QN net of
+``path[1].interpolator/even_sum[24]$_DFF_P_`` (chain 2), with
+``SCAN_SHIFT_RUN=tile_si_moved scripts/scan_shift.sh tile build/scan_shift/bad/sdm_tile_si_moved.v``. It stopped
+before the simulation and exited 1:
+
+.. code-block:: text
+
+   error: chain 1: broken after path[0].interpolator/odd_sum[10]$_DFF_P_, net \path[0].interpolator/_0326_ reaches no SI pin or scan output
+   error: chain 2: forks after path[1].interpolator/even_sum[24]$_DFF_P_ to path[0].interpolator/even_sum[10]$_DFF_P_, path[1].interpolator/odd_sum[24]$_DFF_P_
+   error: 911 scan flops are on no chain, such as control.accumulate_start$_SDFF_PP0_
+   SCAN_SHIFT FAIL: 3 scan errors, first: chain 1: broken after path[0].interpolator/odd_sum[10]$_DFF_P_, net \path[0].interpolator/_0326_ reaches no SI pin or scan output
+
+On the final tile netlist it reports ``SCAN_SHIFT PASS`` with chains of 655, 656, 656 and 656 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Command
+     - Failing line
+   * - ``scripts/flat_timing.sh``
+     - final tile netlist with one ``INVx1_ASAP7_75t_L`` renamed ``INVx1_ASAP7_75t_Q``, top netlist and
+       SPEF written from the top's CTS database with estimated parasitics
+     - ``FLAT_MODES=func FLAT_CORNERS=ss FLAT_TILE_NETLIST=build/flat_timing/bad/tile_unknown_cell.v
+       FLAT_TOP_NETLIST=build/flat_timing/dev/top_cts3.v FLAT_TOP_SPEF=build/flat_timing/dev/top_cts3.spef
+       scripts/flat_timing.sh``
+     - ``FLAT_TIMING ss func FAIL: cells without Liberty: INVx1_ASAP7_75t_Q 8``, exit 1
+   * - ``scripts/loop_paths.tcl``
+     - functional SDC with ``set_multicycle_path 2 -setup -to [get_cells {modulator/held_4*}]`` added, top
+       netlist and SPEF written from the top's global route database with estimated parasitics (whose
+       clock trunk nets are partly annotated, hence the raised tolerance)
+     - ``LOOP_SDC=build/flat_timing/bad/saimaa_sdm.func.multicycle.sdc LOOP_NETLIST=build/flat_timing/dev/top_grt.v
+       LOOP_SPEF=build/flat_timing/dev/top_grt.spef LOOP_ANNOTATION_TOLERANCE=40
+       sta -no_init -exit scripts/loop_paths.tcl``
+     - ``LOOP_PATHS FAIL: 1 exceptions touch the loop paths``, exit 1 (the multicycle also hid a -1.7 ps
+       loop path)

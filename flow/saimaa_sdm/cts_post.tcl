@@ -83,8 +83,13 @@ utl::report [format "tile clock lead %.1f ps before balancing, tile latency %s p
   $lead $::env(TILE_CLOCK_LATENCY_PS) $stages]
 
 set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clock_tap_* [$inst getName]]} continue
+  if {[regexp {^clock_tap_\d+$} [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+foreach inst $taps {
   set input [$inst findITerm A]
   set net [$input getNet]
   lassign [$inst getLocation] x y
@@ -94,7 +99,7 @@ foreach inst [$block getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "[$inst getName]_delay_$stage"]
+    set net [odb::dbNet_create $block "clknet_[$inst getName]_delay_$stage"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }

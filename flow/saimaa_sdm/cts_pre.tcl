@@ -55,13 +55,13 @@ proc nearest_stop {x stops} {
 
 set root [odb::dbInst_create $block $trunk_master clock_root]
 place_buffer $root [lindex $stops 0] [expr {$geometry::spine_center - 0.54}]
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block clknet_root]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net
 set centre [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_centre]
 place_buffer $centre [expr {([lindex $stops 0] + [lindex $stops end]) / 2}] [expr {$geometry::spine_center - 0.54}]
-set centre_net [odb::dbNet_create $block clock_spine]
+set centre_net [odb::dbNet_create $block clknet_spine]
 $centre_net setSigType CLOCK
 [$centre findITerm A] connect $root_net
 [$centre findITerm Y] connect $centre_net
@@ -75,7 +75,7 @@ foreach half {0 1} {
   set x [expr {([lindex $members 0] + [lindex $members end]) / 2}]
   set driver [odb::dbInst_create $block $trunk_master "clock_half_$half"]
   place_buffer $driver $x [expr {$geometry::spine_center - 0.54}]
-  set net [odb::dbNet_create $block "clock_half_$half"]
+  set net [odb::dbNet_create $block "clknet_half_$half"]
   $net setSigType CLOCK
   [$driver findITerm A] connect $centre_net
   [$driver findITerm Y] connect $net
@@ -87,14 +87,14 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
   set x [lindex $stops $stop]
   set trunk [odb::dbInst_create $block $trunk_master "clock_trunk_$stop"]
   place_buffer $trunk $x $geometry::spine_center
-  set trunk_net [odb::dbNet_create $block "clock_trunk_$stop"]
+  set trunk_net [odb::dbNet_create $block "clknet_trunk_$stop"]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect [lindex $half_nets [expr {$stop >= $half_count}]]
   [$trunk findITerm Y] connect $trunk_net
 
   set tap [odb::dbInst_create $block $tap_master "clock_tap_$stop"]
   place_buffer $tap $x [expr {$geometry::spine_center + 0.54}]
-  set tap_net [odb::dbNet_create $block "clock_tap_$stop"]
+  set tap_net [odb::dbNet_create $block "clknet_tap_$stop"]
   $tap_net setSigType CLOCK
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $tap_net

@@ -40,6 +40,17 @@ foreach inst [instances_of fakeram7_256x32] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
+# sram pin gaps
+# Every SRAM pin lies in the gap east of its SRAM. The placer keeps logic out of these gaps, so that
+# they hold only the hold buffers of the SRAM inputs and the router can reach the pins. With a 32-bit
+# register group placed in one of them, the router found no path to that SRAM's pins.
+foreach inst [instances_of fakeram7_256x32] {
+  set box [$inst getBBox]
+  set gap_x1 [expr {[$box xMin] + [to_dbu $geometry::sram_pitch]}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMax] [$box yMin] $gap_x1 [$box yMax]]
+  $blockage setSoft
+}
+
 # modulator fence
 # The netlist is linked flat, so the modulator's instance is looked up in the synthesized netlist's top
 # module and its cells are those named under it. The fence is sized from their area at the fence
