@@ -420,8 +420,28 @@ Scan and test
 The design has full scan. Every flip-flop but the reset synchronizers' is a scan flip-flop. The tile has
 4 chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings the 32 tile chains to its own ports
 (bits 4t + i for chain i of tile t) and adds 4 chains of its own: bits 32 to 34 on ``clk`` and bit 35 on
-``pclk``. The RTL declares the scan ports and ties ``scan_out`` low; the flow replaces the flip-flops and
-stitches the chains by placement.
+``pclk``. The RTL declares the scan ports, ties the tile's ``scan_out`` and the top's bits 32 to 35 low, and
+connects the tiles' chains to the top's ports. The flow replaces the flip-flops and stitches the chains by
+placement. No chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - tile, 0 to 3
+     - ``clk``
+     - 655, 656, 656, 656
+   * - top, 32 to 34
+     - ``clk``
+     - 1045, 1045, 1046
+   * - top, 35
+     - ``pclk``
+     - 781
+
+The top's own chains run east along the south half of their band of flip-flops and back west along the north
+half, so that each ends near its port above the SRAM bank. In ``shift`` mode both clocks run at 100 MHz.
 
 Every register group with an enable is behind an ASAP7 integrated clock gate (``sdm_clock_gate``, test
 enable on ``scan_en``): the interpolator's sample registers, the CIC combs (one clock in eight), the
@@ -434,7 +454,7 @@ Tile
 ~~~~
 
 The tile is logic only, with a 3:2 outline sized for 56% utilization from its synthesized area with scan
-flip-flops, and routes on M1 to M6. At a depth of 128 the outline is 121.8 x 81.1 um. All pins lie on the
+flip-flops, and routes on M1 to M6. At a depth of 128 the outline is 120.096 x 79.968 um. All pins lie on the
 south edge on M5, in the order of the data flow: ``scan_en``, ``scan_in``, ``rst_n``, ``feed_valid``,
 ``feed_config`` and ``feed_data`` in the west half, ``clk`` at the centre, ``tile_out`` and ``scan_out`` in the
 east half.
@@ -455,16 +475,21 @@ The die is derived from the tile outline: from west to east an SRAM bank of two 
 14.85 um pitch with a 6.48 um gap for hold buffers, four tile columns with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
 strip. The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
 faces east and every SRAM clock pin faces the logic between the rows. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
-above the north tiles holds the buffers of the north scan ports. With the tile at 125.55 x 83.49 um the die
-is 646.5 x 184.4 um.
+above the north tiles holds the buffers of the north scan ports. With the tile at 120.096 x 79.968 um the die
+is 624.240 x 177.390 um.
 
 Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
 edge beside the modulator, ``scan_*`` and ``test_mode`` on the north edge. The top routes signals up to M7.
 M8 and M9 carry a power mesh, M7 straps drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
 macro grid.
 
-The clock enters at the west end of the spine and feeds one buffer per column, which drives that column's tile
-clock pins and a tap for the column's registers. The SRAM clock pins hang on the register tree.
+The clock enters at the west end of the spine. A driver at the spine's centre feeds one driver for each half
+of the spine, and these feed one buffer per stop: one west of the tiles, one per column and one at the
+modulator. Each stop drives its column's two tile clock pins directly and a tap for the registers nearby,
+under which the tree builder grows the register tree. The tile's registers sit behind its own tree (mean
+latency 205.8 ps at SS, written by the tile's timing view session), so a chain of BUFx12f stages ahead of
+every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
+see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
 
 Power
 ~~~~~

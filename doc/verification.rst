@@ -314,6 +314,38 @@ Regenerating
 ``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.9 MB).
 It takes about 20 s. Any change of the coefficients, of the pipeline constants or of the model needs it.
 
+Checks on the netlists
+----------------------
+
+The sign-off command runs the bench on the final netlists (gatesim), the equivalence checks and the
+timing. The project's own scripts cover what it does not, and ``make own-checks`` runs them all on the final
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+   * - ``scripts/fourstate.sh``
+     - Icarus, four-state, from reset: no control output is unknown after the resets
+   * - ``scripts/scan_shift.sh tile``, ``scripts/scan_shift.sh top``
+     - every chain traced in the netlist (length, inversions, one clock, no flip-flop off the chains but
+       the reset synchronizers', no chain ending on a synchronizer's first stage), then a random pattern
+       shifted through all chains at once in Verilator and compared at the traced length
+   * - ``scripts/flat_timing.sh``
+     - both levels' netlists and SPEF linked flat in ``sta``, one session per corner (SS, FF) and mode
+       (``func``, ``shift``), 5% OCV; fails on any violation or on missing annotation
+   * - ``scripts/loop_paths.tcl``
+     - the modulator's 396 loop registers: setup of every path among them at SS with 5% OCV, and no
+       timing exception on them
+   * - ``scripts/check_vt_share.tcl``
+     - SLVT share of the logic cells of a database, at most 35%
+   * - ``scripts/check_floorplan_tile.tcl``, ``scripts/check_floorplan_top.tcl``
+     - outline and utilization, pins, routing layers, M6 reservation and the abstract's open stripes, chains,
+       macro orientation, channel widths
+
+Each was seen failing on a bad input (the runs' record lists the inputs).
+
 Known gaps
 ----------
 
