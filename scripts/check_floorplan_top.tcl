@@ -149,6 +149,17 @@ foreach sram $srams {
   check {[placed $sram]} "[$sram getName] is placed"
   check {$x > ([$box xMin] + [$box xMax]) / 2} "[$sram getName] ([$sram getOrient]) has its pins on the east side"
   check {[$box xMax] < $tiles_west} "[$sram getName] lies west of the tiles"
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set off 0
+  foreach iterm [$sram getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y ni $tracks} {
+      incr off
+    }
+  }
+  check {$off == 0} "[$sram getName] ([$sram getOrient]): $off signal pins off the M4 tracks"
 }
 check {[llength [lsort -unique $rows]] == 2 && [llength [lsort -unique $columns]] == 4} \
   "srams stand in two rows of four"

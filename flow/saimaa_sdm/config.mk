@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(SAIMAA_SDM_HOOKS)/post_floorplan.tcl
 export PDN_TCL = $(SAIMAA_SDM_HOOKS)/pdn.tcl
+export TOP_M7_OFFSET ?= 1.0
 
 # placement
 export PLACE_DENSITY = 0.55

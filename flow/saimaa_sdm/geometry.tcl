@@ -121,10 +121,14 @@ namespace eval geometry {
     variable sram_height
     variable sram_grid
     set x [expr {$core_x0 + ($index / 2) * $sram_pitch}]
-    set y [expr {$index % 2 ? [snap_up $core_y0 $sram_grid] : [snap_down [expr {$core_y1 - $sram_height}] $sram_grid]}]
     # Both rows face their pins east. The north row is turned half way rather than mirrored, so that
-    # the clock pin, which lies at one end of the pin column, faces the logic between the rows.
-    return [list $x $y [expr {$index % 2 ? "MY" : "R180"}]]
+    # the clock pin, which lies at one end of the pin column, faces the logic between the rows. Turned,
+    # the pins fall between the M4 tracks unless the row stands half a track pitch off the grid.
+    if {$index % 2} {
+      return [list $x [snap_up $core_y0 $sram_grid] MY]
+    }
+    set y [expr {[snap_down [expr {$core_y1 - $sram_height}] $sram_grid] - $sram_grid / 2}]
+    return [list $x $y R180]
   }
 }
 

@@ -14,7 +14,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the whole core, down to the tiles' M6 straps and the cells' M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $::env(TOP_M7_OFFSET)
 
 # M8 and M9 mesh
 # M9 pairs repeat every 20 um, VSS 10 um after VDD, so that bumps on a 30 um array with alternating columns
