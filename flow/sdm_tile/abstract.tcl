@@ -32,5 +32,42 @@ if {$corner eq "slow"} {
       odb::dbObstruction_destroy $blockage
     }
   }
-  write_abstract_lef -bloat_factor 0 $::env(RESULTS_DIR)/sdm_tile.lef
+  write_abstract_lef -bloat_factor 0 $::env(RESULTS_DIR)/sdm_tile_shapes.lef
+
+  # The abstract then holds every wire of the tile, 1.2 million rectangles, and the top's detailed
+  # router took 17 minutes for a tenth of its first pass over eight copies. The top routes nothing
+  # below M6 over a tile, so M1 to M5 become one obstruction each, and M6 keeps its shapes so that
+  # the reserved tracks stay open. The implant layers are left out.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set full [format "RECT 0 0 %.3f %.3f ;" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+  set source [open $::env(RESULTS_DIR)/sdm_tile_shapes.lef]
+  set target [open $::env(RESULTS_DIR)/sdm_tile.lef w]
+  set section ""
+  set keep 1
+  while {[gets $source line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    if {$section eq "" && [lindex $words 0] eq "OBS"} {
+      set section obstructions
+      puts $target $line
+      foreach layer {M1 M2 M3 M4 M5} {
+        puts $target "    LAYER $layer ;"
+        puts $target "     $full"
+      }
+      continue
+    }
+    if {$section eq "obstructions"} {
+      if {[lindex $words 0] eq "LAYER"} {
+        set keep [expr {[lindex $words 1] eq "M6"}]
+      } elseif {[lindex $words 0] eq "END"} {
+        set section done
+        set keep 1
+      }
+    }
+    if {$keep} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
 }

@@ -1,0 +1,40 @@
+top-2: the top against the routed tile's views, to detailed routing
+===================================================================
+
+The top with the views of run tile-4 (LEF abstract, slow, typical and fast Liberty, mean register latency
+205.8 ps at SS), from synthesis to detailed routing, 8 threads. Three attempts stopped before a routed
+database; each fix went into the next one.
+
+Placement. With the real outline the die is 624.240 x 177.390 um. Before the repair in the placement hook
+the worst path was the modulator's input stage and loop (-32.4 ps; -176 ps in the first attempt, whose
+placement spread the loop across its fence), and after it 0 ps. The top's own chain ends fell 600 um from
+their ports (``scan_out[32]`` -19 ps after repair): the chains now fold back west.
+
+::
+
+   die 624.240 x 177.390 um, core 619.920 x 173.070 um
+   cells 31074 (flops 3923, clock gates 83), 25.4% SLVT
+   wns max -32.4 before the placement repair, 0.00 after
+
+Clock tree. The tiles' mean lead over the top's registers was 174 ps against the tile's 205.8 ps, so two
+BUFx12f stages went ahead of every tap (lead 204.9 ps after). Setup after the repair +0.8 ps, hold met
+after the hold repair. Verilator and Icarus refused the clock-tree netlist, because the hooks named each
+trunk buffer like its net; the nets are now ``clknet_*``.
+
+Detailed routing. The first pass stalled on five nets of one SRAM (``carrier[2].sram``), in workers
+around x 24 to 28 um, and printed no progress in 30 minutes:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net carrier\[2\].sram/net8197 in worker of routeBox
+   ( 23940 151620 ) ( 27930 155610 ).
+   Failed to find a path between pin carrier\[2\].sram/memory/wd_in[19] and source aps:
+   ( 429 733 2 ) (Idx) / ( 25497 147630 ) (coords)
+
+A 32-bit register group had been placed in the gap in front of that SRAM's pins, so soft placement
+blockages now keep logic out of every SRAM's pin gap (316 cells there afterwards, 312 of them taps). The
+router still stalled at the same pins, and moving the M7 straps by 2 um in a side run changed nothing. The
+cause was the orientation: the SRAMs' pin centres lie on the M4 grid (0.012 + k 0.048 um) when the macro is
+mirrored about y, and the north row, turned half way so that its clock pins face the logic, had every signal
+pin half a pitch between two tracks. That row now stands 0.024 um lower, and the floorplan check counts
+pins off the M4 tracks. Why only one of the four turned SRAMs stalled the router was not found.
