@@ -500,6 +500,12 @@ The top's power run takes each tile's power from the tile's own sign-off run on 
 SRAM as 2 mW, so the current of all eight tiles flows in the top's grid. A tile power of zero in that run is an
 error.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fa1fb35, the last change to ``rtl/``. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
 Coefficient table
 -----------------
 
