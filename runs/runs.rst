@@ -63,6 +63,29 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 31,411 placed
      - not recorded
 
+   * - tile-4
+     - ``sdm_tile``
+     - 128
+     - GDS, views, ``signoff run`` (SIGNOFF PASS)
+     - +25.0 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 41,274 (synthesis), 39,689 routed
+     - 5,057
+   * - top-2
+     - ``saimaa_sdm``
+     - 128
+     - detailed routing, stopped (real tile views)
+     - -32.4 placed before repair, 0 after; +0.8 after the tree
+     - 0
+     - +10 after the hold repair
+     - 0
+     - not run
+     - 31,074 placed
+     - not recorded
+
 Records
 -------
 
@@ -71,7 +94,9 @@ Records
    tile-1
    tile-2
    tile-3
+   tile-4
    top-1
+   top-2
    sine-depth
    mutants
 
@@ -123,3 +148,11 @@ On the final tile netlist it reports ``SCAN_SHIFT PASS`` with chains of 655, 656
        sta -no_init -exit scripts/loop_paths.tcl``
      - ``LOOP_PATHS FAIL: 1 exceptions touch the loop paths``, exit 1 (the multicycle also hid a -1.7 ps
        loop path)
+   * - ``scripts/check_vt_share.tcl``
+     - copy of the top's floorplan database with every LVT cell swapped for its SLVT twin
+     - ``ODB=build/owncheck/all_slvt.odb openroad -exit -no_init scripts/check_vt_share.tcl``
+     - ``VT_SHARE FAIL: SLVT share 100.0% is above 35%``, exit 1
+   * - ``scripts/check_floorplan_top.tcl`` (SRAM pins on the M4 tracks)
+     - copy of the top's floorplan database with ``carrier[2].sram`` moved up by 0.024 um
+     - ``TOP_ODB=build/owncheck/sram_off_track.odb openroad -exit -no_init scripts/check_floorplan_top.tcl``
+     - ``FAIL carrier\[2\].sram/memory (R180): 74 signal pins off the M4 tracks``, exit 1

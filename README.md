@@ -8,51 +8,58 @@ them, and encodes the sum with a fourth-order one-bit loop as a 4.5 Gb/s stream,
 `saimaa_sdm` holds eight tiles, eight 256x32 SRAMs, the ingress, the carrier sum, the modulator, the egress and
 an APB register file.
 
-![Placed top level](runs/saimaa_sdm_placed.png)
+![Top level after the clock tree](runs/saimaa_sdm_placed.png)
 
-The top level after global and detailed placement: the SRAM bank and ingress at the west edge, two rows of
-four tiles either side of the spine, and the modulator's fence at the east end (placeholder tile views; see
-`runs/`).
+The top level with the routed tile's views: the SRAM bank and ingress at the west edge, two rows of four
+tiles either side of the spine, and the modulator's fence at the east end (run top-2).
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are complete at full size, and
-the bench passes on the RTL with the sustained workload at 4 bits every clock. Both levels are placed at the
-1.125 GHz target: the tile meets setup after placement, and the top misses by 52 ps on the modulator's loop
-after placement and by 3.7 ps after its clock tree, against placeholder tile views. The tile was routed once
-at the earlier 256-entry depth (0 DRC violations). No level has a routed database at the chosen depth, a GDS
-or a full `signoff run` yet, so every check that needs one is open in `signoff/pending`. Figures are from the
-commits and runs named in the table; the runs are described in `runs/runs.rst`.
-
-Open beyond sign-off itself: the top's own four scan chains are not swapped and stitched, the tile chains are
-not joined to the top's scan ports, the scan shift simulation, flat timing
-and the loop-path report from the routed top are not written yet, and coverage is not measured. RTL is not
-frozen.
+The tile is signed off: `signoff run signoff/sdm_tile.toml` gave SIGNOFF PASS (run tile-4, figures in
+`runs/signoff.csv`). The top is not signed off. It is placed and its clock tree is built against the tile's
+real views, but its detailed routing has not finished in any run, so it has no routed database, GDS or
+whole `signoff run`, and every check that needs one is open in `signoff/pending`. The RTL is frozen at
+commit fa1fb35. Figures are from the runs named in the table; the runs are described in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff --only bench`, run `workload`, CI run of commit 6fc851c |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff --only bench`, run `latency`, CI run of commit 6fc851c |
-| Bench on RTL | all runs pass | 11 of 11 | `signoff --only lock,design,bench`, CI run of commit 6fc851c |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control | `signoff --only mutants`, CI run of commit 6fc851c |
-| Tile setup slack, placed, SS, 5% OCV, 27 ps | at least 0 | 0 ps WNS, 0 TNS | tile flow `3_place`, commit 2903b48 (run 2) |
-| Top setup slack, placed, SS (placeholder tile views) | at least 0 | -52 ps after placement, -3.7 ps after the tree, modulator loop | top flow, run top-1 (estimate) |
-| Top hold slack after the tree (placeholder tile views) | at least 0 | -17 ps at tile feed pins | top flow, run top-1 (estimate) |
-| Top channels and spine | at most 10 um | 4.32 um channels, 9.76 um spine | `check_floorplan_top.tcl`, run top-1 |
+| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff run`, bench run `workload`, run tile-4 |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff run`, bench run `latency`, run tile-4 |
+| Bench on RTL | all runs pass | 11 of 11 | `signoff run`, run tile-4 |
+| Mutants caught | the limits' bars | tile 30 of 30, 17 of 20 control; top 29 of 30, 20 of 20 control | `signoff --only mutants`, commit 2758107 |
+| Coverage, lines and branches | at least 90% | top 99.8% and 99.3%, tile passed | `signoff --only coverage`, commit fa1fb35 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run --record`, run tile-4 |
+| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | `signoff run`, run tile-4 |
+| Tile DRC, LVS, antennas | clean | clean (DRC on 36 of 104 windows; no LVS deck, metal traced) | `signoff run`, run tile-4 |
+| Tile outline | 3:2 at 56% | 120.096 x 79.968 um (9,603.8 um²), 56% at the floorplan | run tile-4 |
+| Tile cells | about 24,000 | 41,274 synthesized, 39,689 routed (5,057 um²) | run tile-4 |
+| Tile SLVT share | at most 35% | 22.1% | `scripts/check_vt_share.tcl`, run tile-4 |
+| Tile M6 reservation | a third of the tracks | open in the abstract, 0 overlaps | `check_floorplan_tile.tcl`, run tile-4 |
+| Top setup slack after placement, SS | no worse than -44 ps | -32.4 ps before the placement repair, 0 after | top flow `3_place`, run top-2 |
+| Top setup and hold after the tree (estimate) | at least 0 | setup +0.8 ps, hold +10 ps after repair | top flow `4_cts`, run top-2 |
+| Top die | derived from the tile | 624.240 x 177.390 um | run top-2 |
+| Top cells (own logic) | about 14,000 | 29,542 synthesized, 31,074 placed | run top-2 |
+| Top SLVT share | at most 35% | 25.4% placed | run top-2 |
+| Top scan chains | every flop but the reset synchronizers' | 3,917 flops on 4 own chains (1045/1045/1046, 781) and 32 tile chains; shifted through all 36 in Verilator | `scripts/scan_shift.sh top` on the placed netlist |
+| Tile scan chains | as above | 2,623 flops, 655/656/656/656, shifted | `scripts/scan_shift.sh tile`, run tile-4 |
 | Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh` |
-| Tile SLVT share | at most 35% | 21.8% | tile flow `3_place`, commit 2903b48 (run 2) |
-| Tile outline | 3:2 at 56% | 121.8 x 81.1 um, 56.0% at floorplan | tile flow `2_floorplan`, commit 2903b48 (run 2) |
-| Tile M6 reservation | a third of the tracks | 423 of 1267 tracks (33.4%) | `check_floorplan_tile.tcl`, commit 2903b48 |
-| Tile cells | about 24,000 | 39,647 placed (5,107 um²) | tile flow `3_place`, commit 2903b48 (run 2) |
-| Top cells (own logic) | about 14,000 | 29,552 synthesized, 31,411 placed (the modulator alone about 13,000) | top flow `1_synth`, `3_place`, run top-1 |
-| Setup and hold at SS and FF, routed, both modes | met | not run | |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Top setup and hold at SS and FF, routed, both modes | met | not run (no routed top) | |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed; top not run | run tile-4 |
+| Top DRC, LVS, antennas | clean | not run | |
 
-The tile is 1.65 times its planned cell count at the smallest sine-table depth that the plan accepts. The
-planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers (about 17,700 cells) and the
-unrolled CIC integrators (about 11,400) alone exceed it. The cell counts per unit are in
-`runs/runs.rst`.
+The tile is 1.7 times its planned cell count at the smallest sine-table depth that the plan accepts (128).
+The planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers and the unrolled CIC
+integrators alone exceed it. No function was padded or cut.
+
+## Open
+
+- The top's detailed routing: three runs stopped in its first pass (run top-2, `runs/top-2.rst`), and the
+  fourth had not finished when this README was written. With it: the top's GDS, its whole `signoff run` in
+  both modes, flat timing on the routed netlists, the loop-path report and the scan shift simulation of the
+  final top netlist.
+- `signoff/pending` lists every open sign-off item with its reason.
+- Three tile mutants and one top mutant survive; `doc/verification.rst` (Known gaps) gives the reason that
+  no test at the ports can see them.
 
 ## Layout of the repository
 
@@ -61,18 +68,18 @@ unrolled CIC integrators (about 11,400) alone exceed it. The cell counts per uni
 | `doc/` | specification, interface, design review, verification plan (reStructuredText) |
 | `model/` | Python reference model: loop and filter design, bit-exact arithmetic, cycle-level top model, vector generator |
 | `rtl/` | SystemVerilog, one module per file; `sdm_coefficients_pkg.sv` and `sdm_sine_rom.svh` are generated by `model/` |
-| `tb/`, `tests/cases/` | top-level testbench and the vectors that the model generates for it |
+| `tb/`, `tests/cases/` | top-level testbench, scan shift and four-state benches, and the vectors that the model generates |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for each level, and their make targets |
-| `scripts/` | the project's own floorplan and scan checks |
+| `scripts/` | the project's own checks: floorplan, SLVT share, scan shift, four-state, flat timing, loop paths |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the locked limits |
-| `runs/` | table of runs, run records, report excerpts and the layout picture |
+| `runs/` | table of runs, run records, sign-off figures, report excerpts and the layout pictures |
 
 ## Tools
 
-The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, Python 3 with NumPy, and the sign-off command `signoff`, which is
-the project's sign-off: only `SIGNOFF PASS` counts as signed off.
+The flow needs OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD and OpenSTA (`sta`),
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3 with NumPy, and the sign-off command `signoff`,
+which is the project's sign-off: only `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
@@ -81,11 +88,11 @@ the project's sign-off: only `SIGNOFF PASS` counts as signed off.
 | `make check-model` | model self-tests, state bounds and the latency table |
 | `make fourstate` | four-state simulation (Icarus) from reset: no control output may be unknown |
 | `make vectors` | regenerates `tests/cases/` from the model |
-| `make bench` | `signoff run --only lock,design,bench` on the RTL |
+| `make bench`, `make mutants`, `make coverage` | `signoff run --only` the bench, the mutants, the coverage of both levels |
 | `make tile-placed`, `make top-placed` | each level from synthesis through placement |
-| `make ci` | the CI run: model, bench, mutants, both flows through placement, `signoff --early`, floorplan checks |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+| `make ci` | the CI run: model, four-state, bench, mutants, coverage, both flows through placement, `signoff --early`, floorplan and SLVT checks |
+| `make own-checks` | the project's own checks on the final databases of both levels |
+| `make signoff` | every level from a clean checkout to GDS and views, `signoff run --record` on each, then `make own-checks` |
 
-The test command is `bash .ci/run`, which installs what it needs and calls `make ci`; on a clean clone it
-took about 18 minutes and passed. A run of the flow takes
-4 cores per level; `NUM_CORES` sets it.
+The test command is `bash .ci/run`, which installs what it needs and calls `make ci`. Flow runs take
+`NUM_CORES` threads (4 by default); the tile run of tile-4 used 8 and took 42 minutes to GDS.
