@@ -38,3 +38,12 @@ cause was the orientation: the SRAMs' pin centres lie on the M4 grid (0.012 + k 
 mirrored about y, and the north row, turned half way so that its clock pins face the logic, had every signal
 pin half a pitch between two tracks. That row now stands 0.024 um lower, and the floorplan check counts
 pins off the M4 tracks. Why only one of the four turned SRAMs stalled the router was not found.
+
+The fourth attempt routed past the SRAMs without an error, but took 13 minutes 25 seconds at 12 threads
+for the first tenth of its first pass (the tile's whole first pass took under 7 minutes at 8). The
+router's shape counts gave the cause: 7.2 million M1, 1.5 million M2 and 1.0 million M3 shapes, against
+0.75 million, 27,000 and 19,000 in the tile. Every tile copy carried the abstract's 1.2 million wire
+rectangles as obstructions. The abstract now has one obstruction a layer below M6 and keeps M6's shapes
+(309 rectangles in all), and the reserved tracks stay open. The fourth attempt still read the old abstract,
+because the top's synthesis database carries the libraries it was built with; the fifth starts from
+synthesis.
