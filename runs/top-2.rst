@@ -39,11 +39,57 @@ mirrored about y, and the north row, turned half way so that its clock pins face
 pin half a pitch between two tracks. That row now stands 0.024 um lower, and the floorplan check counts
 pins off the M4 tracks. Why only one of the four turned SRAMs stalled the router was not found.
 
-The fourth attempt routed past the SRAMs without an error, but took 13 minutes 25 seconds at 12 threads
-for the first tenth of its first pass (the tile's whole first pass took under 7 minutes at 8). The
-router's shape counts gave the cause: 7.2 million M1, 1.5 million M2 and 1.0 million M3 shapes, against
-0.75 million, 27,000 and 19,000 in the tile. Every tile copy carried the abstract's 1.2 million wire
-rectangles as obstructions. The abstract now has one obstruction a layer below M6 and keeps M6's shapes
-(309 rectangles in all), and the reserved tracks stay open. The fourth attempt still read the old abstract,
-because the top's synthesis database carries the libraries it was built with; the fifth starts from
-synthesis.
+The fourth attempt routed past the SRAMs without an error, but its first pass was very slow: 17 minutes
+for the first tenth at 8 threads, and 13 minutes 25 seconds at 12 threads in the fifth (the tile's whole
+first pass took under 7 minutes at 8). The router's shape counts gave the cause: 7.2 million M1, 1.5
+million M2 and 1.0 million M3 shapes, against 0.75 million, 27,000 and 19,000 in the tile. Every tile copy
+carried the abstract's 1.2 million wire rectangles as obstructions. The abstract now has one obstruction a
+layer below M6 and keeps M6's shapes (309 rectangles in all), and the reserved tracks stay open. The fifth
+attempt still read the old abstract, because the top's synthesis database carries the libraries it was
+built with.
+
+The sixth attempt started from synthesis with the simplified abstract. Its placement came out 333 ps
+short on the modulator's loop before the placement repair (-18 ps after), and its clock-tree stage ended at
+-163 ps (55 endpoints, all in the modulator). From the same RTL the third attempt had placed at -32.4 ps
+and the fourth at -128 ps before repair. The modulator's fence is only 40% full, and how far the placer
+spreads the loop decides its slack. Global routing then ran its overflow iterations (more than 28, two to
+three minutes each), and the session ended before detailed routing. Its congestion map was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Start
+     - Placed WNS before / after repair (ps)
+     - After the tree (ps)
+     - Stop
+   * - 1
+     - synthesis
+     - -176 / -19 (``scan_out[32]``)
+     - not reached
+     - stopped to fold the chains
+   * - 2
+     - placement
+     - not recorded
+     - -5.3 (``out_bits[3]``)
+     - detailed routing stalled at one SRAM's pins
+   * - 3
+     - floorplan
+     - -32.4 / 0
+     - +0.8
+     - detailed routing stalled at the same pins
+   * - 4
+     - floorplan
+     - -128 / 0
+     - not recorded
+     - detailed routing too slow (abstract of 1.2 million rectangles)
+   * - 5
+     - floorplan
+     - not recorded
+     - -29.1 (``sum_tree``)
+     - detailed routing too slow (old abstract still in the synthesis database)
+   * - 6
+     - synthesis
+     - -333 / -18
+     - -163
+     - global routing overflow iterations, out of time

@@ -35,8 +35,8 @@ commit fa1fb35. Figures are from the runs named in the table; the runs are descr
 | Tile cells | about 24,000 | 41,274 synthesized, 39,689 routed (5,057 um²) | run tile-4 |
 | Tile SLVT share | at most 35% | 22.1% | `scripts/check_vt_share.tcl`, run tile-4 |
 | Tile M6 reservation | a third of the tracks | open in the abstract, 0 overlaps | `check_floorplan_tile.tcl`, run tile-4 |
-| Top setup slack after placement, SS | no worse than -44 ps | -32.4 ps before the placement repair, 0 after | top flow `3_place`, run top-2 |
-| Top setup and hold after the tree (estimate) | at least 0 | setup +0.8 ps, hold +10 ps after repair | top flow `4_cts`, run top-2 |
+| Top setup slack after placement, SS | no worse than -44 ps | -32.4 ps before the placement repair, 0 after (third attempt); -128 and -333 ps before, 0 and -18 ps after, in the fourth and sixth | top flow `3_place`, run top-2 |
+| Top setup and hold after the tree (estimate) | at least 0 | setup +0.8 ps, hold +10 ps after repair (third attempt); setup -163 ps in the sixth | top flow `4_cts`, run top-2 |
 | Top die | derived from the tile | 624.240 x 177.390 um | run top-2 |
 | Top cells (own logic) | about 14,000 | 29,542 synthesized, 31,074 placed | run top-2 |
 | Top SLVT share | at most 35% | 25.4% placed | run top-2 |
@@ -53,10 +53,14 @@ integrators alone exceed it. No function was padded or cut.
 
 ## Open
 
-- The top's detailed routing: three runs stopped in its first pass (run top-2, `runs/top-2.rst`), and the
-  fourth had not finished when this README was written. With it: the top's GDS, its whole `signoff run` in
-  both modes, flat timing on the routed netlists, the loop-path report and the scan shift simulation of the
-  final top netlist.
+- The top's routing: six attempts stopped (run top-2, `runs/top-2.rst`). The causes found so far are
+  fixed (SRAM pins off the M4 tracks, an abstract of 1.2 million rectangles); the sixth attempt, with the
+  simplified abstract, needed the global router's overflow iterations and its clock-tree stage ended
+  163 ps short of setup on the modulator's loop. With a routed top come its GDS, its whole `signoff run`
+  in both modes, flat timing on the routed netlists, the loop-path report and the scan shift simulation
+  of the final top netlist.
+- The top's placed setup before the placement repair varies widely between runs of the same RTL (-32 to
+  -333 ps, always the modulator's loop): the modulator's fence is only 40% full and the loop spreads.
 - `signoff/pending` lists every open sign-off item with its reason.
 - Three tile mutants and one top mutant survive; `doc/verification.rst` (Known gaps) gives the reason that
   no test at the ports can see them.
