@@ -77,11 +77,11 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
    * - top-2
      - ``saimaa_sdm``
      - 128
-     - detailed routing, stopped (real tile views)
-     - -32.4 placed before repair, 0 after; +0.8 after the tree
-     - 0
+     - six attempts, the furthest to detailed routing (real tile views)
+     - placed -18 to 0 after the placement repair; +0.8 to -163 after the tree
+     - not recorded
      - +10 after the hold repair
-     - 0
+     - 0 (third attempt), 714 (sixth)
      - not run
      - 31,074 placed
      - not recorded

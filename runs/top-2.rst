@@ -52,8 +52,23 @@ The sixth attempt started from synthesis with the simplified abstract. Its place
 short on the modulator's loop before the placement repair (-18 ps after), and its clock-tree stage ended at
 -163 ps (55 endpoints, all in the modulator). From the same RTL the third attempt had placed at -32.4 ps
 and the fourth at -128 ps before repair. The modulator's fence is only 40% full, and how far the placer
-spreads the loop decides its slack. Global routing then ran its overflow iterations (more than 28, two to
-three minutes each), and the session ended before detailed routing. Its congestion map was not read.
+spreads the loop decides its slack. Global routing then ran all 30 of its overflow iterations (two to
+three minutes each) and stopped with congestion:
+
+::
+
+   M2   858435  302559  35.25%  2 / 1 /  87
+   M3  1060868  371797  35.05%  1 / 2 / 101
+   M4   816642  239458  29.32%  2 / 1 / 111
+   M5   815443  154319  18.92%  1 / 2 / 135
+   M6  1007531  104392  10.36%  2 / 0 / 119
+   M7  1569291   65822   4.19%  1 / 2 / 161
+   Total overflow 714, wire length 821,189 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 662 congested regions, 591 lie at x 550 to 620 um, in the modulator's fence, and their nets are the
+modulator's carry-save trees and table lookups. The third attempt's global route, from a placement that
+kept the loop compact, had no overflow. Both problems lead back to the modulator's placement in its fence.
 
 .. list-table::
    :header-rows: 1
@@ -92,4 +107,4 @@ three minutes each), and the session ended before detailed routing. Its congesti
      - synthesis
      - -333 / -18
      - -163
-     - global routing overflow iterations, out of time
+     - global routing congestion in the modulator's fence (overflow 714)

@@ -55,8 +55,8 @@ integrators alone exceed it. No function was padded or cut.
 
 - The top's routing: six attempts stopped (run top-2, `runs/top-2.rst`). The causes found so far are
   fixed (SRAM pins off the M4 tracks, an abstract of 1.2 million rectangles); the sixth attempt, with the
-  simplified abstract, needed the global router's overflow iterations and its clock-tree stage ended
-  163 ps short of setup on the modulator's loop. With a routed top come its GDS, its whole `signoff run`
+  simplified abstract, stopped in global routing with an overflow of 714, almost all in the modulator's
+  fence, after its clock-tree stage had ended 163 ps short of setup on the modulator's loop. With a routed top come its GDS, its whole `signoff run`
   in both modes, flat timing on the routed netlists, the loop-path report and the scan shift simulation
   of the final top netlist.
 - The top's placed setup before the placement repair varies widely between runs of the same RTL (-32 to
