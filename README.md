@@ -19,7 +19,10 @@ The tile is signed off: `signoff run signoff/sdm_tile.toml` gave SIGNOFF PASS (r
 `runs/signoff.csv`). The top is not signed off. It is placed and its clock tree is built against the tile's
 real views, but its detailed routing has not finished in any run, so it has no routed database, GDS or
 whole `signoff run`, and every check that needs one is open in `signoff/pending`. The RTL is frozen at
-commit fa1fb35. Figures are from the runs named in the table; the runs are described in `runs/runs.rst`.
+commit fa1fb35. Figures are from the runs named in the table, which are described in `runs/runs.rst`:
+run tile-4 built the tile from the inputs of commit 8883eff (its LEF abstract rewritten at f6dd65a), and
+the sixth attempt of run top-2 built the top from the inputs of commit f6dd65a. CI passed on a clean clone
+of commit b9dc867; later commits change only documents, run records and `signoff/pending`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
