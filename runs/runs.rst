@@ -81,7 +81,7 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - placed -18 to 0 after the placement repair; +0.8 to -163 after the tree
      - not recorded
      - +10 after the hold repair
-     - 0 (third attempt), 714 (sixth)
+     - 0 (attempts 2 to 5), 714 (sixth)
      - not run
      - 31,074 placed
      - not recorded

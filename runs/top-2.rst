@@ -67,8 +67,8 @@ three minutes each) and stopped with congestion:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 Of the 662 congested regions, 591 lie at x 550 to 620 um, in the modulator's fence, and their nets are the
-modulator's carry-save trees and table lookups. The third attempt's global route, from a placement that
-kept the loop compact, had no overflow. Both problems lead back to the modulator's placement in its fence.
+modulator's carry-save trees and table lookups. Attempts 2 to 5 passed global routing without overflow,
+with the old abstract and placements that kept the loop more compact. Both problems lead back to the modulator's placement in its fence.
 
 .. list-table::
    :header-rows: 1
