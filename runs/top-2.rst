@@ -68,7 +68,7 @@ three minutes each) and stopped with congestion:
 
 Of the 662 congested regions, 591 lie at x 550 to 620 um, in the modulator's fence, and their nets are the
 modulator's carry-save trees and table lookups. Attempts 2 to 5 passed global routing without overflow,
-with the old abstract and placements that kept the loop more compact. Both problems lead back to the modulator's placement in its fence.
+with the old abstract and other placements; which of the two made the difference was not separated. Both problems lead back to the modulator's placement in its fence.
 
 .. list-table::
    :header-rows: 1
