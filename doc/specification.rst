@@ -473,7 +473,11 @@ Top
 
 The die is derived from the tile outline: from west to east an SRAM bank of two rows of four SRAMs at a
 14.85 um pitch with a 6.48 um gap for hold buffers, four tile columns with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
-strip. The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
+strip. The modulator's region is exclusive during global placement only: the flow then dissolves it,
+moves the modulator's cells that global placement left outside it (the timing-driven placer's buffers,
+which join no group) to the mean position of the cells they connect to, and keeps the region's box as a
+block property for the floorplan check. Kept to the end, the region let the detailed placer pack the whole
+modulator into its corners (run top-2, sixth attempt). The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
 faces east and every SRAM clock pin faces the logic between the rows. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
 above the north tiles holds the buffers of the north scan ports. With the tile at 120.096 x 79.968 um the die
 is 624.240 x 177.390 um.

@@ -165,14 +165,27 @@ check {[llength [lsort -unique $rows]] == 2 && [llength [lsort -unique $columns]
   "srams stand in two rows of four"
 
 # modulator fence at the east end of the spine
+# Before global placement the fence is an exclusive region whose group holds the modulator. The flow
+# dissolves it after global placement and keeps its box as the block property modulator_fence; from then
+# on the modulator's cells (named under modulator/) are counted against that box, widened by 2.16 um for
+# the legalizer's moves. Every loop register must lie inside, and the centre of the modulator's cell area.
+# The share of its area outside is reported: the detailed placer's wirelength passes draw some input and
+# scan registers towards the sum band and their chain neighbours.
 set fences {}
 foreach region [$block getRegions] {
   if {[$region getRegionType] eq "EXCLUSIVE"} {
     lappend fences $region
   }
 }
-check {[llength $fences] == 1} "exclusive regions: [llength $fences] (1, the modulator)"
+set recorded [odb::dbStringProperty_find $block modulator_fence]
+check {([llength $fences] == 1) != ($recorded ne "NULL")} \
+  "modulator fence: [llength $fences] exclusive regions, [expr {$recorded ne "NULL" ? "a" : "no"}] recorded box (one of the two)"
 set spine_centre [expr {($south_top + $north_bottom) / 2.0}]
+proc outside_box {inst x0 y0 x1 y1} {
+  set location [$inst getBBox]
+  return [expr {[$location xMin] < $x0 || [$location xMax] > $x1 || [$location yMin] < $y0 || [$location yMax] > $y1}]
+}
+set fence_boxes {}
 foreach region $fences {
   set box [lindex [$region getBoundaries] 0]
   set members 0
@@ -185,19 +198,68 @@ foreach region $fences {
         incr unplaced
         continue
       }
-      set location [$inst getBBox]
-      if {[$location xMin] < [$box xMin] || [$location xMax] > [$box xMax] ||
-          [$location yMin] < [$box yMin] || [$location yMax] > [$box yMax]} {
+      if {[outside_box $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
         incr outside
       }
     }
   }
   check {$members > 0} "fence [$region getName] holds $members cells"
   check {$outside == 0} "fence [$region getName]: $outside placed cells outside it ($unplaced not placed yet)"
-  check {[$box xMin] >= $tiles_east} "fence [$region getName] lies east of the tiles"
-  check {[$box yMin] < $spine_centre && [$box yMax] > $spine_centre} "fence [$region getName] spans the spine"
-  check {[um [expr {[$core xMax] - [$box xMax]}]] <= $channel_limit} "fence [$region getName] sits at the east end"
-  set fence_box $box
+  lappend fence_boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {$recorded ne "NULL"} {
+  set value [$recorded getValue]
+  check {[llength $value] == 4 && [llength [lmap v $value {expr {[string is entier -strict $v] ? $v : [continue]}}]] == 4} \
+    "recorded fence box: $value"
+  lassign $value x0 y0 x1 y1
+  set widen [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+  set members 0
+  set area 0.0
+  set outside_area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  # the modulator's loop state, as in the loop-path report: held coordinates, base sums and carries, the
+  # decision register (out_bits) and its one-hot copy
+  # (the database escapes the brackets)
+  set loop_pattern {^modulator/(held_[1-4]|base_sum\\?\[[0-3]\\?\]|base_carry\\?\[[0-3]\\?\]|decision_select|out_bits)\\?\[([0-9]+)\\?\]}
+  set loop_registers 0
+  set loop_outside 0
+  foreach inst [$block getInsts] {
+    if {![string match "modulator/*" [$inst getName]] || ![placed $inst]} continue
+    incr members
+    set location [$inst getBBox]
+    set cell_area [expr {[$location getDX] * double([$location getDY])}]
+    set area [expr {$area + $cell_area}]
+    set sum_x [expr {$sum_x + $cell_area * ([$location xMin] + [$location xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + $cell_area * ([$location yMin] + [$location yMax]) / 2.0}]
+    if {[outside_box $inst [expr {$x0 - $widen}] [expr {$y0 - $widen}] [expr {$x1 + $widen}] [expr {$y1 + $widen}]]} {
+      set outside_area [expr {$outside_area + $cell_area}]
+      if {[regexp $loop_pattern [$inst getName]]} {
+        incr loop_outside
+      }
+    }
+    if {[regexp $loop_pattern [$inst getName]]} {
+      incr loop_registers
+    }
+  }
+  check {$members > 0} "modulator: $members placed cells"
+  check {$loop_registers == 396} "modulator: $loop_registers loop registers (396)"
+  check {$loop_outside == 0} "modulator: $loop_outside loop registers outside the recorded fence"
+  if {$members > 0} {
+    puts [format "info modulator: %.1f%% of its cell area outside the recorded fence" \
+      [expr {100.0 * $outside_area / $area}]]
+    set centre_x [expr {$sum_x / $area}]
+    set centre_y [expr {$sum_y / $area}]
+    check {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} \
+      [format "modulator: centre of its cell area (%.2f, %.2f) inside the recorded fence" [um $centre_x] [um $centre_y]]
+  }
+  lappend fence_boxes [list recorded $x0 $y0 $x1 $y1]
+}
+foreach fence $fence_boxes {
+  lassign $fence name x0 y0 x1 y1
+  check {$x0 >= $tiles_east} "fence $name lies east of the tiles"
+  check {$y0 < $spine_centre && $y1 > $spine_centre} "fence $name spans the spine"
+  check {[um [expr {[$core xMax] - $x1}]] <= $channel_limit} "fence $name sits at the east end"
 }
 
 # pins: sides and layers

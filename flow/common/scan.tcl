@@ -40,8 +40,13 @@ proc scan_swap {enable_port {skip {}}} {
       }
     }
     [$scan findITerm SE] connect $enable
+    # The twin takes the flop's place in its placement group, or a fence would lose every register.
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     $scan rename $name
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     incr swapped
   }
   return $swapped

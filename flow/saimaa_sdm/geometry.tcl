@@ -72,7 +72,7 @@ namespace eval geometry {
   # floorplan hook sets the height from the real area.
   variable sum_band 8.64
   variable fence_width 51.84
-  variable fence_utilization 0.40
+  variable fence_utilization [expr {[info exists ::env(FENCE_UTILIZATION)] ? $::env(FENCE_UTILIZATION) : 0.40}]
   variable egress_strip 2.16
 
   # Rows above the north tiles hold the buffers and ties of the north edge's scan ports, which would otherwise
