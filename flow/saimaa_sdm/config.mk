@@ -37,6 +37,8 @@ export SRAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/sdm_tile_slow.lib $(SRAM_LIB)
+# the tile's layout, merged into the top's GDS (the placeholder has none); the SRAMs are abstracts only
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEWS)/6_final.gds)
 
 # libraries: LVT first, SLVT where timing needs it
 export ASAP7_USE_VT = LVT SLVT
