@@ -110,7 +110,7 @@ signoff:
 	$(MAKE) tile-placed
 	$(MAKE) tile-cts tile-route tile-final tile-abstract
 	$(MAKE) top-placed
-	$(MAKE) top-cts top-route top-final
+	$(MAKE) top-cts top-route top-eco top-final
 	signoff run signoff/sdm_tile.toml -j $(NUM_CORES) --record
 	signoff run signoff/saimaa_sdm.toml -j $(NUM_CORES) --record
 	$(MAKE) -k own-checks

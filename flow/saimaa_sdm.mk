@@ -22,7 +22,7 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
   $(TOP_ARGS)
 
-.PHONY: top-placeholder top-synth top-floorplan top-place top-cts top-route top-final top-image
+.PHONY: top-placeholder top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image
 
 $(TOP_PLACEHOLDER)/sdm_tile.lef: flow/saimaa_sdm/tile_placeholder.tcl
 	tclsh $< $(TOP_PLACEHOLDER)
@@ -43,6 +43,10 @@ top-cts:
 
 top-route:
 	$(TOP_ORFS) do-route
+
+# ECO on the routed database against its extracted parasitics: 5_3_fillcell.odb to 5_route.odb
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/saimaa_sdm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 top-final:
 	$(TOP_ORFS) do-finish do-gds

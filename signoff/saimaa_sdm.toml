@@ -71,6 +71,44 @@ load_ff = 10.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 
+# clock-domain crossings (specification: Resets, Configuration crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_crossing.acknowledge", "config_crossing.change", "config_crossing.request", "status_crossing.acknowledge", "status_crossing.request"]
+reason = "the levels of the configuration and status handshakes, each through a two-stage sdm_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["core_reset.first", "core_reset.second", "east_reset.first", "east_reset.second"]
+reason = "rst_n enters the core and egress reset synchronizers, asserted asynchronously, released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["apb_reset.first", "apb_reset.second"]
+reason = "presetn enters the APB reset synchronizer, asserted asynchronously, released after two pclk edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_reset.second", "core_reset.second"]
+reason = "each side sees the other's synchronized reset through a synchronizer of its own, to abandon an exchange"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_crossing.held"]
+to = ["status_crossing.stage"]
+reason = "status counters held on the clk side; the pclk side captures them after it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_crossing.copy_frequency", "config_crossing.copy_enable", "config_crossing.copy_delay"]
+to = ["config_crossing.frequency", "config_crossing.enable", "config_crossing.delay"]
+reason = "the committed copy, frozen on the pclk side; the core captures it after it sees the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

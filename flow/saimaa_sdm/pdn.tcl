@@ -17,10 +17,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $::env(TOP_M7_OFFSET)
 
 # M8 and M9 mesh
-# M9 pairs repeat every 20 um, VSS 10 um after VDD, so that bumps on a 30 um array with alternating columns
-# all land on a strap of their own net (see the power sources of the sign-off configuration).
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset [expr {10.0 - $geometry::core_x0}] \
+# M8 and M9 carry the bumps' current across the die, and at 1.6 um every 10.8 um (M8) and every 20 um (M9)
+# the top dropped 2.3% on VDD and 3.1% on VSS against its 2% (run top-3). Both layers end at 2.0 um of width
+# (M8.W.5, M9.W.5), so the straps are 1.92 um wide and closer: M8 every 6 um, VSS and VDD 3 um apart
+# (1.08 um of space, where straps this wide need 1.0), and M9 every 12 um, VSS 6 um after VDD, so that
+# bumps on a 30 um array with alternating columns (VDD at 10 + 60k um, VSS at 40 + 60k um) all land on a
+# strap of their own net (see the power sources of the sign-off configuration).
+add_pdn_stripe -grid top -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.92 -spacing 4.08 -pitch 12.0 -offset [expr {10.0 - $geometry::core_x0}] \
   -starts_with POWER
 
 # via stacks
