@@ -484,7 +484,7 @@ is 624.240 x 177.390 um.
 
 Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
 edge beside the modulator, ``scan_*`` and ``test_mode`` on the north edge. The top routes signals up to M7.
-M8 and M9 carry a power mesh, M7 straps drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
+M8 and M9 carry a power mesh (straps 1.92 um wide, M8 every 6 um, M9 every 12 um), M7 straps drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
 macro grid.
 
 The clock enters at the west end of the spine. A driver at the spine's centre feeds one driver for each half
@@ -494,6 +494,13 @@ under which the tree builder grows the register tree. The tile's registers sit b
 latency 205.8 ps at SS, written by the tile's timing view session), so a chain of BUFx12f stages ahead of
 every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
 see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
+After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
+stronger driver, and its far sinks a buffer of their own; sign-off's limit is 60 ps at TT, and routed leaves
+came out slower than their estimate. The egress registers, at the east end of the spine, are reached about
+60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
+of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring them to within 15 ps of the
+ingress registers' mean. An ECO stage after detailed routing repeats both fixes and the data-path repairs
+on extracted parasitics, and routes the top again.
 
 Power
 ~~~~~

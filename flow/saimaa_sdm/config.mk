@@ -67,7 +67,12 @@ export POST_DETAIL_PLACE_TCL = $(SAIMAA_SDM_HOOKS)/post_detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(SAIMAA_SDM_HOOKS)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Margins for the flow's repairs, from the first routed top (run top-3): its routed setup came out 24 ps
+# below the global route's estimate on the spine's long paths, slew on the reset tree's long wires 36% over
+# the estimate, and flat timing saw paths into the tiles 5 to 6 ps worse in hold than the tile's view.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 30
 
 # mean clock arrival at the tile's registers at the slow corner, from the tile's view session, or
 # the placeholder's figure

@@ -111,6 +111,15 @@ estimate_parasitics -placement
 read_sdc $::env(SAIMAA_SDM_SDC)
 utl::report [format "tile clock lead %.1f ps after balancing" [tile_lead]]
 
+# Clock pins and port registers, on estimated wires: clock-pin slew held to 45 ps at the slow corner
+# (sign-off's limit is 60 ps at the typical corner; routed leaves came out up to 40 ps slower than their
+# estimate in run top-3), and the egress registers' clock brought to the ingress registers' mean.
+source [file join [file dirname [info script]] clock_fix.tcl]
+fix_clock_slew 45 cts 1
+balance_egress cts 1
+detailed_placement
+estimate_parasitics -placement
+
 # port budgets count from the tree's mean arrival, so timing is repaired only now
 repair_timing_helper
 detailed_placement
