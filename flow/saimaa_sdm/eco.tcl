@@ -9,7 +9,8 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_START resumes from another routed database of this build, such as an earlier pass's
-load_design [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "5_3_fillcell.odb"}] 5_route.sdc
+set start_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "5_3_fillcell.odb"}]
+load_design $start_db 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -133,6 +134,10 @@ proc eco_pass {pass} {
   check_placement -verbose
 }
 
+# The extractor drops the router's patches from the database in memory (a database written after it
+# failed sign-off's routing check with 21,767 M2 minimum-area markers, run top-3), so the stage's result
+# is the last database written before an extraction: the start, or the last pass's.
+set result $::env(RESULTS_DIR)/$start_db
 read_routed_parasitics $spef
 eco_report "routed"
 for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -141,8 +146,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
   eco_pass $pass
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_pass$pass.odb
+  set result $::env(RESULTS_DIR)/5_4_eco_pass$pass.odb
+  write_db $result
   read_routed_parasitics $spef
   eco_report "after pass $pass"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $result $::env(RESULTS_DIR)/5_route.odb
+utl::report "ECO result: [file tail $result]"
