@@ -349,6 +349,11 @@ Each was seen failing on a bad input (the runs' record lists the inputs).
 Known gaps
 ----------
 
+Flat timing of the routed top (``scripts/flat_timing.sh``, run top-3) misses hold by 2.8 ps at FF in shift
+mode on two input paths, ``in_tag[0]`` to ``carrier[3].buffer/hold_pending`` and ``write_pending``, with the
+project's shift SDC. Sign-off times the same netlist against the tile's views with its own port budgets and
+passed; the miss is open.
+
 The mutant check of the top leaves one survivor: the status crossing's take strobe inverted
 (``rtl/sdm_status_sync.sv``). With it, the APB copy of a counter can show the correct new value after a core
 reset about 5 ``pclk`` cycles earlier than the design does. Both lie within the 20 ``pclk`` lag that the

@@ -85,6 +85,17 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - not run
      - 31,074 placed
      - not recorded
+   * - top-3
+     - ``saimaa_sdm``
+     - 128
+     - GDS, sign-off (attempt 5): SIGNOFF PASS
+     - +0.32
+     - 0
+     - +3.05
+     - 0
+     - 0
+     - 35,895 routed
+     - 4,948 (own cells)
 
 Records
 -------
@@ -97,6 +108,7 @@ Records
    tile-4
    top-1
    top-2
+   top-3
    sine-depth
    mutants
 

@@ -8,47 +8,43 @@ them, and encodes the sum with a fourth-order one-bit loop as a 4.5 Gb/s stream,
 `saimaa_sdm` holds eight tiles, eight 256x32 SRAMs, the ingress, the carrier sum, the modulator, the egress and
 an APB register file.
 
-![Top level after the clock tree](runs/saimaa_sdm_placed.png)
+![Routed top level](runs/saimaa_sdm_routed.png)
 
-The top level with the routed tile's views: the SRAM bank and ingress at the west edge, two rows of four
-tiles either side of the spine, and the modulator's fence at the east end (run top-2).
+The routed top level (run top-3, attempt 5): the SRAM bank and ingress at the west edge, two rows of four
+tiles either side of the spine, and the modulator at the east end.
 
 ## Status
 
-The tile is signed off: `signoff run signoff/sdm_tile.toml` gave SIGNOFF PASS (run tile-4, figures in
-`runs/signoff.csv`). The top is not signed off. It is placed and its clock tree is built against the tile's
-real views, but its detailed routing has not finished in any run, so it has no routed database, GDS or
-whole `signoff run`, and every check that needs one is open in `signoff/pending`. The RTL is frozen at
-commit fa1fb35. Figures are from the runs named in the table, which are described in `runs/runs.rst`:
-run tile-4 built the tile from the inputs of commit 8883eff (its LEF abstract rewritten at f6dd65a), and
-the sixth attempt of run top-2 built the top from the inputs of commit f6dd65a. CI passed on a clean clone
-of commit b9dc867; later commits change only documents, run records and `signoff/pending`.
+Both levels are signed off. `signoff run signoff/sdm_tile.toml` gave SIGNOFF PASS on run tile-4, and
+`signoff run signoff/saimaa_sdm.toml` gave SIGNOFF PASS on run top-3 (attempt 5), both modes at SS and FF;
+figures in `runs/signoff.csv`, records in `runs/tile-4.rst` and `runs/top-3.rst`. `signoff/pending` is
+empty. The RTL is frozen at commit fa1fb35. Run tile-4 built the tile from the inputs of commit 8883eff
+(its LEF abstract rewritten at f6dd65a); run top-3 built the top from the inputs of commit 9763d76 (the
+flow files as at 4e0280d, with the ECO stage's fix of 9763d76; synthesis from the frozen RTL). CI
+(`bash .ci/run`) passed on a clean clone of 9763d76; later commits change only documents and run records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff run`, bench run `workload`, run tile-4 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff run`, bench run `latency`, run tile-4 |
-| Bench on RTL | all runs pass | 11 of 11 | `signoff run`, run tile-4 |
-| Mutants caught | the limits' bars | tile 30 of 30, 17 of 20 control; top 29 of 30, 20 of 20 control | `signoff --only mutants`, commit 2758107 |
-| Coverage, lines and branches | at least 90% | top 99.8% and 99.3%, tile passed | `signoff --only coverage`, commit fa1fb35 |
+| Egress throughput | 4 bits every clock | 4.000 bits per clock | `signoff run`, bench run `workload`, runs tile-4 and top-3 |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | `signoff run`, bench run `latency`, run top-3 |
+| Mutants caught | the limits' bars | tile 30 of 30, 17 of 20 control; top passed | `signoff run`, runs tile-4 and top-3 |
+| Coverage, lines and branches | at least 90% | top 99.8% and 99.3%, tile passed | `signoff --only coverage`, commit fa1fb35; passed again in run top-3 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run --record`, run tile-4 |
-| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | `signoff run`, run tile-4 |
-| Tile DRC, LVS, antennas | clean | clean (DRC on 36 of 104 windows; no LVS deck, metal traced) | `signoff run`, run tile-4 |
-| Tile outline | 3:2 at 56% | 120.096 x 79.968 um (9,603.8 um²), 56% at the floorplan | run tile-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run --record`, run top-3 |
+| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run tile-4 |
+| Top setup and hold, SS and FF, both modes | at least 0 | setup +0.32 ps, hold +3.05 ps | run top-3 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +1.7 ps; FF func hold +3.9 ps; FF shift hold -2.8 ps (open) | `scripts/flat_timing.sh`, run top-3 |
+| Modulator loop paths, no exception (own script) | met | worst +48.8 ps of 385 endpoints | `scripts/loop_paths.tcl`, run top-3 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed; top VDD 1.66%, VSS 1.91% | `signoff run`, runs tile-4 and top-3 |
+| DRC, LVS, antennas | clean | both levels clean (DRC on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules) | `signoff run`, runs tile-4 and top-3 |
+| Tile outline | 3:2 at 56% | 120.096 x 79.968 um (9,603.8 um²) | run tile-4 |
+| Top die | derived from the tile | 624.240 x 177.390 um (110,734 um²) | run top-3 |
 | Tile cells | about 24,000 | 41,274 synthesized, 39,689 routed (5,057 um²) | run tile-4 |
-| Tile SLVT share | at most 35% | 22.1% | `scripts/check_vt_share.tcl`, run tile-4 |
-| Tile M6 reservation | a third of the tracks | open in the abstract, 0 overlaps | `check_floorplan_tile.tcl`, run tile-4 |
-| Top setup slack after placement, SS | no worse than -44 ps | -32.4 ps before the placement repair, 0 after (third attempt); -128 and -333 ps before, 0 and -18 ps after, in the fourth and sixth | top flow `3_place`, run top-2 |
-| Top setup and hold after the tree (estimate) | at least 0 | setup +0.8 ps, hold +10 ps after repair (third attempt); setup -163 ps in the sixth | top flow `4_cts`, run top-2 |
-| Top die | derived from the tile | 624.240 x 177.390 um | run top-2 |
-| Top cells (own logic) | about 14,000 | 29,542 synthesized, 31,074 placed | run top-2 |
-| Top SLVT share | at most 35% | 25.4% placed | run top-2 |
-| Top scan chains | every flop but the reset synchronizers' | 3,917 flops on 4 own chains (1045/1045/1046, 781) and 32 tile chains; shifted through all 36 in Verilator | `scripts/scan_shift.sh top` on the placed netlist |
-| Tile scan chains | as above | 2,623 flops, 655/656/656/656, shifted | `scripts/scan_shift.sh tile`, run tile-4 |
+| Top cells (own logic) | about 14,000 | 29,526 synthesized, 35,895 routed (4,948 um²) | run top-3 |
+| SLVT share | at most 35% | tile 22.1%, top 22.4% | `scripts/check_vt_share.tcl` |
+| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh` on the final netlists, run top-3 |
 | Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh` |
-| Top setup and hold at SS and FF, routed, both modes | met | not run (no routed top) | |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passed; top not run | run tile-4 |
-| Top DRC, LVS, antennas | clean | not run | |
+| Power at the workload | recorded | top 228.1 mW (tiles at 21.16 mW each) | `signoff run`, run top-3 |
 
 The tile is 1.7 times its planned cell count at the smallest sine-table depth that the plan accepts (128).
 The planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers and the unrolled CIC
@@ -56,17 +52,18 @@ integrators alone exceed it. No function was padded or cut.
 
 ## Open
 
-- The top's routing: six attempts stopped (run top-2, `runs/top-2.rst`). The causes found so far are
-  fixed (SRAM pins off the M4 tracks, an abstract of 1.2 million rectangles); the sixth attempt, with the
-  simplified abstract, stopped in global routing with an overflow of 714, almost all in the modulator's
-  fence, after its clock-tree stage had ended 163 ps short of setup on the modulator's loop. With a routed top come its GDS, its whole `signoff run`
-  in both modes, flat timing on the routed netlists, the loop-path report and the scan shift simulation
-  of the final top netlist.
-- The top's placed setup before the placement repair varies widely between runs of the same RTL (-32 to
-  -333 ps, always the modulator's loop): the modulator's fence is only 40% full and the loop spreads.
-- `signoff/pending` lists every open sign-off item with its reason.
-- Three tile mutants and one top mutant survive; `doc/verification.rst` (Known gaps) gives the reason that
-  no test at the ports can see them.
+- Flat timing (the project's own check) misses hold by 2.8 ps at FF in shift mode on two input paths,
+  `in_tag[0]` to `carrier[3].buffer/hold_pending` and `write_pending` (run top-3). Sign-off, which times
+  the top against the tile's views with its own port budgets, passed.
+- The top's setup slack at sign-off is +0.32 ps: no margin is left.
+- The ECO stage (`make top-eco`) is not shown to converge: on attempt 4 two passes that route the whole top
+  again ended at -32.3 ps of setup. Attempt 5 needed no pass. Routing only the touched nets again was
+  stopped with 316,000 router violations (`runs/top-3.rst`).
+- The clock-slew fix in the clock-tree hook recounted the same 86 pins over its limit after acting; a new
+  session found none. Not explained.
+- Three tile mutants and one top mutant survive (the top's run top-3 printed survivor 12, `status_crossing.take`
+  inverted); `doc/verification.rst` (Known gaps) gives the reason that no test at the
+  ports can see them.
 
 ## Layout of the repository
 
@@ -99,7 +96,10 @@ which is the project's sign-off: only `SIGNOFF PASS` counts as signed off.
 | `make tile-placed`, `make top-placed` | each level from synthesis through placement |
 | `make ci` | the CI run: model, four-state, bench, mutants, coverage, both flows through placement, `signoff --early`, floorplan and SLVT checks |
 | `make own-checks` | the project's own checks on the final databases of both levels |
+| `make top-eco` | the top's ECO stage on its routed database (`flow/saimaa_sdm/eco.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run --record` on each, then `make own-checks` |
 
 The test command is `bash .ci/run`, which installs what it needs and calls `make ci`. Flow runs take
-`NUM_CORES` threads (4 by default); the tile run of tile-4 used 8 and took 42 minutes to GDS.
+`NUM_CORES` threads (4 by default); the tile run of tile-4 used 8 and took 42 minutes to GDS; the top of
+run top-3 used 8 to detailed routing (44 minutes) and 12 for the ECO and final stages (5 minutes), and its
+sign-off run 58 minutes at -j 8. Results repeat exactly only at the same thread counts.
