@@ -10,6 +10,8 @@ all: views
 
 include flow/sdm_tile.mk
 include flow/saimaa_sdm.mk
+-include flow/views.mk
+-include flow/workload.mk
 
 # reference model and vectors
 
@@ -104,16 +106,9 @@ floorplan-final:
 	TILE_ABSTRACT=1 openroad -exit -no_init scripts/check_floorplan_tile.tcl
 	TOP_ODB=build/saimaa_sdm/results/6_final.odb openroad -exit -no_init scripts/check_floorplan_top.tcl
 
-# every level from a clean checkout to GDS, then the command and the project's own checks
-
+# every level from a clean checkout to GDS, the command on each level, the own checks and the views
 signoff:
-	$(MAKE) tile-placed
-	$(MAKE) tile-cts tile-route tile-final tile-abstract
-	$(MAKE) top-placed
-	$(MAKE) top-cts top-route top-eco top-final
-	signoff run signoff/sdm_tile.toml -j $(NUM_CORES) --record
-	signoff run signoff/saimaa_sdm.toml -j $(NUM_CORES) --record
-	$(MAKE) -k own-checks
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -334,7 +334,8 @@ databases.
        shifted through all chains at once in Verilator and compared at the traced length
    * - ``scripts/flat_timing.sh``
      - both levels' netlists and SPEF linked flat in ``sta``, one session per corner (SS, FF) and mode
-       (``func``, ``shift``), 5% OCV; fails on any violation or on missing annotation
+       (``func``, ``shift``), 5% OCV; fails on any violation, on missing annotation or on a register clock
+       pin without a clock arrival
    * - ``scripts/loop_paths.tcl``
      - the modulator's 396 loop registers: setup of every path among them at SS with 5% OCV, and no
        timing exception on them
@@ -349,10 +350,16 @@ Each was seen failing on a bad input (the runs' record lists the inputs).
 Known gaps
 ----------
 
-Flat timing of the routed top (``scripts/flat_timing.sh``, run top-3) misses hold by 2.8 ps at FF in shift
-mode on two input paths, ``in_tag[0]`` to ``carrier[3].buffer/hold_pending`` and ``write_pending``, with the
-project's shift SDC. Sign-off times the same netlist against the tile's views with its own port budgets and
-passed; the miss is open.
+Flat timing of run top-3 first missed hold by 2.8 ps at FF in shift mode on ``in_tag[0]`` to
+``carrier[3].buffer/hold_pending`` and ``write_pending``. The cause was in the check, not in the layout. The
+shift SDC holds ``scan_en`` at 1, and carried to an ICG's ``SE`` that constant makes OpenSTA pass no clock edge
+through the gate. In the flat netlist 22,528 of the 24,915 registers sit behind clock gates, so they went
+unclocked and untimed in shift mode, and the mean arrival that the port budgets count from was taken over
+the other 2,387 alone. It came out 18 ps early (354 ps against 375 ps at FF), which moved every input's
+hold budget by as much. The flow, which repairs with ``scan_en`` free, saw the same paths with 15.3 ps to
+spare. The check now puts the constant on the scan registers' ``SE`` pins only, and fails when any register
+clock pin has no clock arrival in a mode. On run top-3's netlists the old form fails that guard (2,387 of
+24,915 clocked) and the new one passes FF shift with hold +3.9 ps, all registers clocked.
 
 The mutant check of the top leaves one survivor: the status crossing's take strobe inverted
 (``rtl/sdm_status_sync.sv``). With it, the APB copy of a counter can show the correct new value after a core

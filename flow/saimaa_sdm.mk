@@ -1,5 +1,4 @@
 TOP_WORK = $(CURDIR)/build/saimaa_sdm
-TOP_CORES ?= $(if $(NUM_CORES),$(NUM_CORES),4)
 
 # Tile views: the tile build's abstract once it exists, else a placeholder of the planned outline.
 TOP_PLACEHOLDER = $(TOP_WORK)/placeholder
@@ -17,7 +16,6 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP_WORK)/logs \
   REPORTS_DIR=$(TOP_WORK)/reports \
   OBJECTS_DIR=$(TOP_WORK)/objects \
-  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
   $(TOP_ARGS)
@@ -29,27 +27,53 @@ $(TOP_PLACEHOLDER)/sdm_tile.lef: flow/saimaa_sdm/tile_placeholder.tcl
 
 top-placeholder: $(TOP_PLACEHOLDER)/sdm_tile.lef
 
+# Each stage runs again only when the content of its inputs, or an earlier stage's, has changed. The tile's
+# views count among the inputs of every stage.
+TOP_STAGE_RUN = $(PYTHON) scripts/stage.py
+TOP_STAGE_HOOKS = $(wildcard flow/saimaa_sdm/eco* flow/saimaa_sdm/final_pre.tcl flow/saimaa_sdm/image.tcl)
+TOP_TILE_FILES = $(wildcard $(addprefix $(TOP_TILE_VIEWS)/,sdm_tile.lef sdm_tile_slow.lib sdm_tile_fast.lib \
+  sdm_tile_clock_latency_slow.txt 6_final.gds))
+TOP_INPUTS = rtl designs flow/common scripts/stage.py constraints/saimaa_sdm.func.sdc \
+  constraints/saimaa_sdm.shift.sdc $(filter-out $(TOP_STAGE_HOOKS),$(wildcard flow/saimaa_sdm/*)) $(TOP_TILE_FILES)
+TOP_RESULTS = $(TOP_WORK)/results
+
 top-synth: $(if $(filter $(TOP_PLACEHOLDER),$(TOP_TILE_VIEWS)),top-placeholder)
-	$(TOP_ORFS) clean_synth synth
+	$(TOP_STAGE_RUN) top-synth --inputs $(TOP_INPUTS) --outputs $(TOP_RESULTS)/1_synth.odb \
+	  -- $(TOP_ORFS) clean_synth synth
 
 top-floorplan:
-	$(TOP_ORFS) do-floorplan
+	$(TOP_STAGE_RUN) top-floorplan --inputs $(TOP_INPUTS) --after top-synth \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb -- $(TOP_ORFS) do-floorplan
 
 top-place:
-	$(TOP_ORFS) do-place
+	$(TOP_STAGE_RUN) top-place --inputs $(TOP_INPUTS) --after top-floorplan \
+	  --outputs $(TOP_RESULTS)/3_place.odb -- $(TOP_ORFS) do-place
 
 top-cts:
-	$(TOP_ORFS) do-cts
+	$(TOP_STAGE_RUN) top-cts --inputs $(TOP_INPUTS) --after top-place \
+	  --outputs $(TOP_RESULTS)/4_cts.odb -- $(TOP_ORFS) do-cts
 
 top-route:
-	$(TOP_ORFS) do-route
+	$(TOP_STAGE_RUN) top-route --inputs $(TOP_INPUTS) --after top-cts \
+	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb -- $(TOP_ORFS) do-route
 
-# ECO on the routed database against its extracted parasitics: 5_3_fillcell.odb to 5_route.odb
+# ECO on the routed database against its extracted parasitics, 5_3_fillcell.odb to 5_route.odb. A pass
+# repairs with margins of 10 and 12 ps when the flow's extracted timing is short of the goal, which allows
+# for sign-off reading hold about 2 ps worse (run top-3). One pass took over an hour of detailed routing on
+# run top-3's database, so there is one.
+ECO_PASSES = 1
+ECO_SETUP_GOAL = 1
+ECO_HOLD_GOAL = 3
+TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)
 top-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/saimaa_sdm/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_STAGE_RUN) top-eco --inputs $(TOP_INPUTS) $(TOP_ECO_FILES) --after top-route \
+	  --outputs $(TOP_RESULTS)/5_route.odb -- env \
+	  ORFS_RUN="$(TOP_ORFS) ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=12" \
+	  $(PYTHON) flow/saimaa_sdm/eco_driver.py $(TOP_RESULTS) $(ECO_PASSES) $(ECO_SETUP_GOAL) $(ECO_HOLD_GOAL)
 
 top-final:
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_STAGE_RUN) top-final --inputs $(TOP_INPUTS) flow/saimaa_sdm/final_pre.tcl --after top-eco \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds -- $(TOP_ORFS) do-finish do-gds
 
 # picture of a stage's database, for example make top-image TOP_STAGE=2_floorplan
 TOP_STAGE ?= 3_place

@@ -1,5 +1,4 @@
 TILE_WORK = $(CURDIR)/build/sdm_tile
-TILE_CORES ?= $(if $(NUM_CORES),$(NUM_CORES),4)
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
 # DFFHQx4 has no scan twin.
@@ -12,38 +11,49 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TILE_WORK)/logs \
   REPORTS_DIR=$(TILE_WORK)/reports \
   OBJECTS_DIR=$(TILE_WORK)/objects \
-  NUM_CORES=$(TILE_CORES) \
   DONT_USE_CELLS='$(TILE_DONT_USE)' \
   $(TILE_ARGS)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-image
 
+# Each stage runs again only when the content of its inputs, or an earlier stage's, has changed.
+TILE_STAGE_RUN = $(PYTHON) scripts/stage.py
+TILE_INPUTS = rtl designs flow/common scripts/stage.py constraints/sdm_tile.func.sdc \
+  constraints/sdm_tile.shift.sdc $(filter-out %/abstract.tcl,$(wildcard flow/sdm_tile/*))
+TILE_RESULTS = $(TILE_WORK)/results
+
 tile-synth:
-	$(TILE_ORFS) clean_synth synth
+	$(TILE_STAGE_RUN) tile-synth --inputs $(TILE_INPUTS) --outputs $(TILE_RESULTS)/1_synth.odb \
+	  -- $(TILE_ORFS) clean_synth synth
 
 tile-floorplan:
-	$(TILE_ORFS) do-floorplan
+	$(TILE_STAGE_RUN) tile-floorplan --inputs $(TILE_INPUTS) --after tile-synth \
+	  --outputs $(TILE_RESULTS)/2_floorplan.odb -- $(TILE_ORFS) do-floorplan
 
 tile-place:
-	$(TILE_ORFS) do-place
+	$(TILE_STAGE_RUN) tile-place --inputs $(TILE_INPUTS) --after tile-floorplan \
+	  --outputs $(TILE_RESULTS)/3_place.odb -- $(TILE_ORFS) do-place
 
 tile-cts:
-	$(TILE_ORFS) do-cts
+	$(TILE_STAGE_RUN) tile-cts --inputs $(TILE_INPUTS) --after tile-place \
+	  --outputs $(TILE_RESULTS)/4_cts.odb -- $(TILE_ORFS) do-cts
 
 tile-route:
-	$(TILE_ORFS) do-route
+	$(TILE_STAGE_RUN) tile-route --inputs $(TILE_INPUTS) --after tile-cts \
+	  --outputs $(TILE_RESULTS)/5_route.odb -- $(TILE_ORFS) do-route
 
 tile-final:
-	$(TILE_ORFS) do-finish do-gds
+	$(TILE_STAGE_RUN) tile-final --inputs $(TILE_INPUTS) --after tile-route \
+	  --outputs $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds -- $(TILE_ORFS) do-finish do-gds
 
 # one session for each corner, so that each view has its own clock to output
 tile-abstract:
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=slow \
-	  RUN_LOG_NAME_STEM=abstract_slow
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=fast \
-	  RUN_LOG_NAME_STEM=abstract_fast
-	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=typical \
-	  RUN_LOG_NAME_STEM=abstract_typical
+	$(TILE_STAGE_RUN) tile-abstract --inputs $(TILE_INPUTS) flow/sdm_tile/abstract.tcl --after tile-final \
+	  --outputs $(TILE_RESULTS)/sdm_tile.lef $(TILE_RESULTS)/sdm_tile_slow.lib $(TILE_RESULTS)/sdm_tile_fast.lib \
+	  -- bash -c "set -e; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sdm_tile/abstract.tcl CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical"
 
 # picture of a stage's database, for example make tile-image TILE_STAGE=6_final
 TILE_STAGE ?= 6_final

@@ -117,7 +117,42 @@ try {
   # The flow's own sessions free scan_en, which sign-off holds at 0 in the functional mode.
   unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
   set ::clock_tree_built 1
+  # In the shift mode the SDC holds the scan_en port at 1. Carried to an ICG's SE, that constant makes
+  # OpenSTA pass no clock edge through the gate, so every register behind a clock gate went unclocked, and the
+  # mean arrival that the port budgets count from was taken over the ungated registers alone (2,372 of
+  # 24,132 at FF, 18 ps early). The constant is therefore put on the scan registers' SE pins only; an ICG
+  # whose SE is 1 passes every edge, as it does with its SE left free.
+  set scan_enables {}
+  if {$mode eq "shift"} {
+    foreach inst [get_cells -hierarchical *] {
+      if {[$inst is_leaf] && [string match SDF* [get_name [$inst liberty_cell]]]} {
+        lappend scan_enables [get_pins [get_full_name $inst]/SE]
+      }
+    }
+    if {![llength $scan_enables]} { fail "no scan registers found" }
+    rename ::set_case_analysis ::flat_set_case_analysis
+    proc ::set_case_analysis {value objects} {
+      if {[llength $objects] == 1 && [get_name $objects] eq "scan_en"} {
+        puts "$::label scan_en = $value on [llength $::scan_enables] scan register SE pins"
+        return [::flat_set_case_analysis $value $::scan_enables]
+      }
+      return [::flat_set_case_analysis $value $objects]
+    }
+  }
   read_sdc $sdc
+  if {[llength $scan_enables]} {
+    rename ::set_case_analysis {}
+    rename ::flat_set_case_analysis ::set_case_analysis
+  }
+
+  # every register clocked: a register without a clock arrival is untimed and drops out of the mean
+  set registers [llength [all_registers -clock_pins]]
+  lassign [::clock_arrival::measure clk] name pins means
+  set clocked [dict size $pins]
+  lassign [::clock_arrival::measure pclk] name pins means
+  incr clocked [dict size $pins]
+  puts "$label clocked registers: $clocked of $registers"
+  if {$clocked != $registers} { fail "[expr {$registers - $clocked}] register clock pins have no clock arrival" }
   set_timing_derate -early 0.95 -cell_delay -net_delay
   set_timing_derate -late 1.05 -cell_delay -net_delay
   foreach clock [all_clocks] {

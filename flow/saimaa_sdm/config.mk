@@ -6,6 +6,11 @@ export DESIGN_NAME = saimaa_sdm
 export DESIGN_NICKNAME = saimaa_sdm
 export PLATFORM = asap7
 
+# threads
+# Every stage runs at 8 threads: the routers and the placers give other results at other counts,
+# and the signed-off databases were built at 8.
+export NUM_CORES = 8
+
 # design
 SAIMAA_SDM_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(SAIMAA_SDM_ROOT)/designs/saimaa_sdm.json'))['files']))")
 # The tile is a hardened block whose Liberty view stands for it. Its RTL is left out, since the front end

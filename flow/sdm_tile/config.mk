@@ -2,6 +2,11 @@ export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export TILE_HOOKS = $(PROJECT_ROOT)/flow/sdm_tile
 
+# threads
+# Every stage runs at 8 threads: the routers and the placers give other results at other counts,
+# and the signed-off databases were built at 8.
+export NUM_CORES = 8
+
 # design
 export PLATFORM = asap7
 export DESIGN_NAME = sdm_tile
