@@ -44,18 +44,24 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-set changed 0
+# New and resized cells keep a site clear either side, since the router's pin access of the routed cells
+# beside them is not made again (DRT-1231 on two scan pins beside new hold buffers, run top-3's database).
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr changed
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+set changed [llength $changed]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -81,6 +87,32 @@ proc touch_nets {insts} {
   }
   return [list [dict size $nets] $destroyed]
 }
+
+# cells within a distance (um) of the given ones, found through a grid of 5 um squares
+proc neighbours {insts distance} {
+  set block [ord::get_db_block]
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set square [expr {5 * [$block getDbUnitsPerMicron]}]
+  set grid [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $reach) / $square}]} {$x <= ([$box xMax] + $reach) / $square} {incr x} {
+      for {set y [expr {([$box yMin] - $reach) / $square}]} {$y <= ([$box yMax] + $reach) / $square} {incr y} {
+        dict set grid $x,$y 1
+      }
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $grid [expr {[$box xMin] / $square}],[expr {[$box yMin] / $square}]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -95,20 +127,31 @@ $touched nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router can stop on a pin with no access point (DRT-1231) on a net that was not touched. Such nets
-# lose their wires too, and the route is run again.
+# The router can stop on a pin that has no access point left (DRT-1231). The nets of the cells around the
+# touched ones then lose their wires too, and if it stops again, every signal wire is removed and the top
+# routed again along the guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 30 -verbose 1 -drc_report_iter_step 5]
-for {set attempt 1} {1} {incr attempt} {
+foreach attempt {touched around all} {
+  if {$attempt eq "around"} {
+    set around [neighbours $dirty 2]
+    lassign [touch_nets $around] touched destroyed
+    utl::report "eco: cells within 2 um of the touched ones: [llength $around], $destroyed more wires removed"
+  } elseif {$attempt eq "all"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    utl::report "eco: every signal wire removed, $destroyed more"
+  }
   if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt == 3 || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin_name]} {
+  if {$attempt eq "all" || ![string match *DRT-1231* $message]} {
     error "eco: detailed route stopped: $message"
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "eco: detailed route stopped at $inst_name, which is not found" }
-  utl::report "eco: no access point at $inst_name/$pin_name, its nets lose their wires"
-  touch_nets [list $inst]
 }
+utl::report "eco: routed with the wires of the $attempt nets removed"
 
 # a pass that leaves routing violations is written, but not taken as the stage's result
 set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

@@ -46,6 +46,7 @@ def main():
     results, passes, setup_goal, hold_goal = sys.argv[1], int(sys.argv[2]), float(sys.argv[3]), float(sys.argv[4])
     database = "5_3_fillcell.odb"
     seen = []
+    notes = []
     for number in range(passes + 1):
         label = "routed" if number == 0 else f"pass{number}"
         spef, figures = extract(results, database, label)
@@ -55,11 +56,15 @@ def main():
         if number == passes:
             break
         output = f"5_4_eco_pass{number + 1}.odb"
-        run("eco.tcl", f"5_4_eco_pass{number + 1}", ECO_DB=database, ECO_SPEF=spef,
-            ECO_OUT=os.path.join(results, output))
+        try:
+            run("eco.tcl", f"5_4_eco_pass{number + 1}", ECO_DB=database, ECO_SPEF=spef,
+                ECO_OUT=os.path.join(results, output))
+        except subprocess.CalledProcessError:
+            notes.append(f"pass{number + 1} stopped and is not taken")
+            break
         violations = int(open(os.path.join(results, output + ".violations")).read())
         if violations:
-            print(f"eco: pass {number + 1} left {violations} routing violations and is not taken")
+            notes.append(f"pass{number + 1} left {violations} routing violations and is not taken")
             break
         database = output
 
@@ -70,6 +75,7 @@ def main():
         lines.append(f"{label:7} {database:22} setup {figures['setup']:7.1f} hold {figures['hold']:7.1f} "
                      f"slew {figures['slew']:.0f} capacitance {figures['capacitance']:.0f} "
                      f"clock_pins {figures['clock_pins']:.0f}")
+    lines.extend(notes)
     lines.append(f"result {best[1]} ({best[0]}) as 5_route.odb")
     with open(os.path.join(results, "5_4_eco.summary"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
