@@ -11,7 +11,6 @@ all: views
 include flow/sdm_tile.mk
 include flow/saimaa_sdm.mk
 -include flow/views.mk
--include flow/workload.mk
 
 # reference model and vectors
 

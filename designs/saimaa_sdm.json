@@ -75,6 +75,7 @@
       "+test=resets",
       "+test=exchange",
       "+test=apb_resets",
+      "+test=status_resets",
       "+test=carriers",
       "+test=phases",
       "+test=delays",

@@ -33,7 +33,7 @@ TOP_STAGE_RUN = $(PYTHON) scripts/stage.py
 TOP_STAGE_HOOKS = $(wildcard flow/saimaa_sdm/eco* flow/saimaa_sdm/final_pre.tcl flow/saimaa_sdm/image.tcl)
 TOP_TILE_FILES = $(wildcard $(addprefix $(TOP_TILE_VIEWS)/,sdm_tile.lef sdm_tile_slow.lib sdm_tile_fast.lib \
   sdm_tile_clock_latency_slow.txt 6_final.gds))
-TOP_INPUTS = rtl designs flow/common scripts/stage.py constraints/saimaa_sdm.func.sdc \
+TOP_INPUTS = rtl designs/saimaa_sdm.json\#files,inc flow/common scripts/stage.py constraints/saimaa_sdm.func.sdc \
   constraints/saimaa_sdm.shift.sdc $(filter-out $(TOP_STAGE_HOOKS),$(wildcard flow/saimaa_sdm/*)) $(TOP_TILE_FILES)
 TOP_RESULTS = $(TOP_WORK)/results
 

@@ -18,7 +18,7 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each stage runs again only when the content of its inputs, or an earlier stage's, has changed.
 TILE_STAGE_RUN = $(PYTHON) scripts/stage.py
-TILE_INPUTS = rtl designs flow/common scripts/stage.py constraints/sdm_tile.func.sdc \
+TILE_INPUTS = rtl designs/sdm_tile.json\#files,inc flow/common scripts/stage.py constraints/sdm_tile.func.sdc \
   constraints/sdm_tile.shift.sdc $(filter-out %/abstract.tcl,$(wildcard flow/sdm_tile/*))
 TILE_RESULTS = $(TILE_WORK)/results
 

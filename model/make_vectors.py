@@ -31,7 +31,8 @@ CLOCKS_PER_PCLK = 10.0 / 0.8889
 # the core takes a committed configuration within this many pclk cycles of the commit
 COMMIT_WINDOW_PCLK = 24
 # the APB copy of a counter lags the core by at most 20 pclk cycles
-COUNTER_LAG = int(math.ceil(21 * CLOCKS_PER_PCLK))
+COUNTER_LAG_PCLK = 20
+COUNTER_LAG = int(math.ceil((COUNTER_LAG_PCLK + 1) * CLOCKS_PER_PCLK))
 # clocks simulated beyond a segment's checked length, for counter reads
 TAIL = 700
 
@@ -122,8 +123,10 @@ def inverted(words):
     return tuple(word ^ 0xFFFFFFFF for word in words)
 
 
+# Carrier 0 keeps a delay of 0 because its tile's activity gives the tile's power, and it must run at full
+# rate from the first frame.
 def workload_config():
-    return Config(enable=0xFF, freq=random_words(71), delay=(0, 1, 3, 7, 12, 20, 31, 45))
+    return Config(enable=0xFF, freq=random_words(71), delay=(0, 146, 37, 219, 73, 256, 110, 183))
 
 
 # segments and runs
@@ -291,7 +294,12 @@ def candidate_segment(stimuli, labels, length):
 def case_workload():
     case = Case("workload")
     config = workload_config()
-    length = 3200
+    length = 800 * FRAME
+    # the reads of every carrier reach sample 512, so that its buffer's addresses wrap twice
+    for carrier, delay in enumerate(config.delay):
+        last_read = length // FRAME - 2 - delay
+        if last_read < 2 * model.DEPTH:
+            raise ValueError(f"carrier {carrier} reads only to sample {last_read}, and its buffer does not wrap twice")
     words = rotations(Traffic(11), (length + TAIL) // FRAME + 2)
     index = case.add(Segment(Stimulus(words, config, length), length))
     case.start(index, config, wait=False)
@@ -816,6 +824,72 @@ def check_clipped(segment):
     total = numerics.carrier_sum(outputs, clip=1 << 20)
     if np.abs(total).max() <= numerics.constants()["SUM_CLIP"]:
         raise ValueError("the full-scale run never reaches the sum clip")
+
+
+def status_values(segment):
+    """The three counters once they have settled, packed as the testbench reads them, and the settling clock."""
+    trace = segment.traces[0]
+    counters = [trace.underrun, trace.overrun, trace.resync]
+    settled = max((t for values in counters for t in range(1, len(values)) if values[t] != values[t - 1]), default=0)
+    values = [counter[-1] for counter in counters]
+    return values[0] | values[1] << 16 | values[2] << 32, values, settled
+
+
+def case_status_resets():
+    """Core and APB resets of minimum length in every cycle of a status transfer, with the counters read throughout."""
+    case = Case("status_resets")
+    traffic = Traffic(67)
+    config = model.DEFAULT_CONFIG
+    length = 6 * FRAME
+    # A transfer takes six pclk cycles, and seven are swept. Each is entered just after its pclk edge and just
+    # after every clk edge within it.
+    transfer_cycles = 7
+    clocks_per_cycle = int(math.ceil(CLOCKS_PER_PCLK)) + 1
+    # Each reset point lies after the latest end of the trial before it, with every crossing at the full lag.
+    # After a core reset the copy changes, a round of reads confirms it, the next counts settle within the
+    # segment, and they cross and are read in their turn. After an APB reset the copy crosses once.
+    crossing = COUNTER_LAG_PCLK + 2 + 3 * 2
+    core_point = 2 * crossing + int(math.ceil(length / CLOCKS_PER_PCLK))
+    apb_point = APB_RESET_CYCLES + 2 + crossing
+
+    # a partial rotation and a stop: the missing samples underrun in four slots and the numbering restarts
+    def counts(number):
+        sent = 1 + number % (CARRIERS - 1)
+        words = [Word(carrier, traffic.sample(carrier, number), carrier) for carrier in range(sent)]
+        index = case.add(Segment(Stimulus(words, config, length), length))
+        packed, values, settled = status_values(case.segments[index])
+        if settled >= length - FRAME or values[0] == 0 or values[2] == 0:
+            raise ValueError(f"status segment {index} does not settle with underruns and a restart")
+        return index, packed, values
+
+    def read_counts(values):
+        case.op("poll", UNDERRUN_COUNT, 0xFFFF, values[0], COUNTER_LAG_PCLK // 2 + 6)
+        case.op("read", OVERRUN_COUNT, values[1])
+        case.op("read", RESYNC_COUNT, values[2])
+
+    index, packed, values = counts(0)
+    case.start(index, config, offset=0)
+    read_counts(values)
+
+    # core resets, one in every clk cycle of a transfer, each with new counts after it
+    trial = 0
+    for cycle in range(transfer_cycles):
+        for clocks in range(clocks_per_cycle):
+            trial += 1
+            index, following, following_values = counts(trial)
+            case.op("status_core", core_point + cycle, clocks, packed)
+            case.op("segment", index)
+            read_counts(following_values)
+            packed, values = following, following_values
+
+    # APB resets early and late in every pclk cycle of a transfer
+    case.op("apb_reset", APB_RESET_CYCLES)
+    read_counts(values)
+    for cycle in range(transfer_cycles):
+        for clocks in (0, clocks_per_cycle // 2):
+            case.op("status_apb", apb_point + cycle, clocks, packed)
+    read_counts(values)
+    return case
 
 
 def case_apb():

@@ -1,12 +1,14 @@
 """Runs a flow stage unless the content of its inputs is what the stage last ran on.
 
 Usage: stage.py NAME --inputs PATH... [--after STAGE...] [--outputs PATH...] -- COMMAND...
-An input that is a folder counts with every file in it. The stamp holds a digest of the command, of each
+An input that is a folder counts with every file in it, and one written FILE.json#KEY,KEY with only those
+keys of the JSON file (the design descriptions also list the bench, which no stage reads). The stamp holds a digest of the command, of each
 input's path and content, and of the upstream stages' stamps, so a stage runs again when any of them
 changes and a stage downstream of it follows.
 """
 import argparse
 import hashlib
+import json
 import os
 import shlex
 import subprocess
@@ -31,6 +33,16 @@ def digest(arguments):
     total = hashlib.sha256()
     total.update(" ".join(arguments.command).encode())
     for path in arguments.inputs:
+        if "#" in path:
+            path, keys = path.split("#")
+            if not os.path.exists(path):
+                sys.exit(f"stage: input {path} is missing")
+            content = json.load(open(path))
+            for key in keys.split(","):
+                if key not in content:
+                    sys.exit(f"stage: input {path} has no key {key}")
+                total.update(f"{path}#{key}={json.dumps(content[key], sort_keys=True)}".encode())
+            continue
         for name in files(path):
             total.update(name.encode())
             with open(name, "rb") as stream:

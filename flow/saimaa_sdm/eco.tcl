@@ -88,31 +88,6 @@ proc touch_nets {insts} {
   return [list [dict size $nets] $destroyed]
 }
 
-# cells within a distance (um) of the given ones, found through a grid of 5 um squares
-proc neighbours {insts distance} {
-  set block [ord::get_db_block]
-  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
-  set square [expr {5 * [$block getDbUnitsPerMicron]}]
-  set grid [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $reach) / $square}]} {$x <= ([$box xMax] + $reach) / $square} {incr x} {
-      for {set y [expr {([$box yMin] - $reach) / $square}]} {$y <= ([$box yMax] + $reach) / $square} {incr y} {
-        dict set grid $x,$y 1
-      }
-    }
-  }
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[dict exists $grid [expr {[$box xMin] / $square}],[expr {[$box yMin] / $square}]]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -127,17 +102,14 @@ $touched nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router can stop on a pin that has no access point left (DRT-1231). The nets of the cells around the
-# touched ones then lose their wires too, and if it stops again, every signal wire is removed and the top
+# The router can stop on a pin that has no access point left (DRT-1231): on run top-3's database and on
+# that of the next run it did so on a scan flop's SE or SI pin with only the touched nets' wires removed,
+# and again with those of every cell within 2 um, but not with every signal wire removed. The top is then
 # routed again along the guides.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 30 -verbose 1 -drc_report_iter_step 5]
-foreach attempt {touched around all} {
-  if {$attempt eq "around"} {
-    set around [neighbours $dirty 2]
-    lassign [touch_nets $around] touched destroyed
-    utl::report "eco: cells within 2 um of the touched ones: [llength $around], $destroyed more wires removed"
-  } elseif {$attempt eq "all"} {
+foreach attempt {touched all} {
+  if {$attempt eq "all"} {
     set destroyed 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
