@@ -10,7 +10,7 @@ all: views
 
 include flow/sdm_tile.mk
 include flow/saimaa_sdm.mk
--include flow/views.mk
+include flow/views.mk
 
 # reference model and vectors
 

@@ -94,8 +94,10 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
    * - Run
      - Content
    * - ``workload``
-     - All eight carriers at full rate with random frequency words and delays of 0 to 45 samples for 3,200
-       clocks, bit-exact. Prints ``FIGURE egress_bits_per_cycle``, four times the share of clocks with
+     - All eight carriers at full rate with random frequency words and delays of 0, 146, 37, 219, 73, 256,
+       110 and 183 samples for 12,800 clocks, long enough that every carrier's buffer wraps at least twice
+       (the carrier at 256 reads up to sample 542). Every one of the 51,200 egress bits is compared with the
+       model. Prints ``FIGURE egress_bits_per_cycle``, four times the share of clocks with
        ``out_valid`` high from the first decision to the end, and reads the three counters (zero). Its activity
        is the power workload.
    * - ``latency``
@@ -121,6 +123,12 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        old configuration or takes the new one, and never the defaults). An APB reset 0, 3, 6, 9, 12 and 15
        ``pclk`` cycles after a core release, during the start-up exchange: ``in_ready`` must rise, with the
        committed or the default configuration.
+   * - ``status_resets``
+     - A core reset in each cycle of a status transfer: 91 resets of minimum length whose start steps through
+       every ``clk`` edge of seven ``pclk`` cycles, from the request to the acknowledge's return. Then 14 APB
+       resets of 40 ns, early and late in each of the seven cycles. All three counters are read throughout.
+       Every read must give the counter's value from before the reset or the value after it, never an old
+       value once a new one has been read, and the new value within 20 ``pclk`` of the release.
    * - ``carriers``
      - One carrier enabled alone while all eight are fed, then carrier 5 disabled and enabled again in
        mid-traffic. The restarted tile must start from its reset state with the phase at 0.
@@ -201,7 +209,7 @@ sixteenths of a ``pclk`` cycle after a ``pclk`` edge, which puts one release at 
 ``fullscale``. Each run prints how many releases it checked exactly.
 
 A segment that does not reach its length, a missing tag-0 acceptance within 80 ``pclk`` cycles, an APB access
-that does not complete within 16 cycles, a poll that runs out of tries and the watchdog (50 us) all fail the
+that does not complete within 16 cycles, a poll that runs out of tries and the watchdog (100 us) all fail the
 run.
 
 Vector format
@@ -311,8 +319,8 @@ first output frame before the first output bit changes.
 Regenerating
 ------------
 
-``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 2.9 MB).
-It takes about 20 s. Any change of the coefficients, of the pipeline constants or of the model needs it.
+``make vectors`` runs ``model/make_vectors.py``, which rewrites every file in ``tests/cases`` (about 3.1 MB).
+It takes about 25 s. Any change of the coefficients, of the pipeline constants or of the model needs it.
 
 Checks on the netlists
 ----------------------
@@ -362,10 +370,12 @@ clock pin has no clock arrival in a mode. On run top-3's netlists the old form f
 24,915 clocked) and the new one passes FF shift with hold +3.9 ps, all registers clocked.
 
 The mutant check of the top leaves one survivor: the status crossing's take strobe inverted
-(``rtl/sdm_status_sync.sv``). With it, the APB copy of a counter can show the correct new value after a core
-reset about 5 ``pclk`` cycles earlier than the design does. Both lie within the 20 ``pclk`` lag that the
-interface allows, so no test at the ports can tell them apart. The guard that it removes matters only against
-a torn value at a core reset, which the simulation of the synchronizers does not produce.
+(``rtl/sdm_status_sync.sv``). The mutant still publishes a complete copy of the snapshot register, so in a
+zero-delay simulation it never shows a torn or out-of-order value; it only shows the new value earlier, in 7
+of the 91 core resets of ``status_resets`` while the reset is still held. The interface bounds the lag at 20
+``pclk`` cycles and sets no lower bound, so no test at the ports can tell the two apart. The run does catch a
+torn capture: a copy of the crossing whose take loads only the underrun field fails it, with
+``UNDERRUN_COUNT`` read at its old value after a counter had read its new one.
 
 The mutant check of ``sdm_tile`` leaves three survivors, all in ``rtl/sdm_tile_control.sv``. Each changes
 ``tile_out`` only for a feed that the top never sends, so no test at the ports can see it. The check cannot

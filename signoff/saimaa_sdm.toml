@@ -117,7 +117,8 @@ reason = "the flow swaps the top's flops for scan flops and stitches its four ch
 
 # The supplies are fed from a bump array of 30 um pitch whose columns alternate between VDD and VSS, so each
 # rail has a bump every 30 um along a column and every 60 um across. Each bump lands on the M9 strap of its
-# net below a 16 um pad, taken as three points 6 um apart.
+# net below a 16 um pad, taken as three points 6 um apart. scripts/bumps.py writes the lists from the die and
+# the bump pitch, and its --check option compares them.
 [power]
 sources.VDD = [
   ["M9", 10.0, 6.0], ["M9", 10.0, 12.0], ["M9", 10.0, 18.0], ["M9", 10.0, 36.0], ["M9", 10.0, 42.0],

@@ -1,0 +1,505 @@
+Integration
+===========
+
+``saimaa_sdm`` is delivered as one hard macro for the ASAP7 kit. It holds eight hardened ``sdm_tile``
+instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on M1 to M7 and carries its
+power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
+at its ports is given in the saimaa-sdm specification and in the interface chapter.
+
+The figures below come from run tile-4 for the tile and run top-3 for the top, as recorded under
+``runs/``. ``make views`` was run on the final databases of those two runs. A later ``make signoff``
+replaces the databases, and the figures here are then updated from its run record.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
+when an input is missing, when a file derived from a database is older than the database, or when any step
+fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
+ends with ``make views``. On run top-3's databases ``make views`` took 12.5 minutes at 4 threads, most of it
+in its 27 openroad sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``saimaa_sdm.gds``
+     - layout of the top, with the tile's layout merged in
+     - flow, final stage of the top
+   * - ``sdm_tile.gds``
+     - layout of the tile
+     - flow, final stage of the tile
+   * - ``saimaa_sdm.lef``
+     - abstract of the top: pins, obstructions on M1 to M7, M8 and M9 straps as supply pins
+     - ``scripts/views_abstract.tcl``
+   * - ``sdm_tile.lef``
+     - abstract of the tile, with the top's reserved M6 tracks open
+     - flow, tile abstract stage
+   * - ``saimaa_sdm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the top at SS, TT and FF, functional mode
+     - ``scripts/views_liberty.tcl``
+   * - ``sdm_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the tile at SS, TT and FF, functional mode
+     - flow, tile abstract stage
+   * - ``saimaa_sdm.v``
+     - netlist of the top, followed by the module ``sdm_tile``
+     - flow, final stages
+   * - ``sdm_tile.v``
+     - netlist of the tile
+     - flow, final stage of the tile
+   * - ``saimaa_sdm.spef``, ``sdm_tile.spef``
+     - parasitics of each level's own nets
+     - flow, final stages
+   * - ``NAME.MODE.CORNER.sdc``
+     - constraints of each level, mode (``func``, ``shift``) and corner (``slow``, ``typical``, ``fast``)
+     - ``scripts/views_constraints.tcl``, ``scripts/views_sdc.tcl``
+   * - ``saimaa_sdm_pins.rst``, ``sdm_tile_pins.rst``
+     - pin tables of both levels
+     - ``scripts/views_pins.tcl``
+   * - ``loop_paths.rpt``
+     - the modulator's loop paths at SS, with the check that no exception covers them
+     - ``scripts/loop_report.tcl`` (``make loop-report``)
+   * - ``MANIFEST``
+     - every file with its stage, source, checksum and the commit, and the notes on estimates
+     - ``scripts/views_manifest.py``
+
+The abstract of the top is OpenROAD's ``write_abstract_lef`` with two changes. The supply pins are written
+again from the nets' M8 and M9 straps, because the abstract writer gives only the M9 straps as pins and
+obstructs the M8 straps. The obstructions keep the routing layers up to M7 and leave out the implant
+layers.
+
+The timing models are written with ``write_timing_model``, one openroad session for each corner, because a
+session with several corners gives the fast view the slow clock-to-output. They are written without port
+drivers, because the model would count a port's driving cell into every arc from that port. On the tile, a
+BUFx2 driver on the clock moves the mean arrival at the registers from 205.8 ps to 242.4 ps at SS (run
+tile-4's database). The clock insertion delay is inside the arcs. There is no model of the shift mode.
+
+The flow extracts one parasitic corner, with the kit's one set of extraction rules, and uses it at every
+timing corner. Each tile instance takes ``sdm_tile.spef``.
+
+The constraint files need no sign-off installation. The committed constraints give port delays against a
+reference register near the mean clock arrival, through a helper of the sign-off command. The view files
+give the same budgets as plain numbers against the clock port: an input delay is its budget plus the mean
+arrival and an output delay its budget less it. The ``-max`` values count from the mean late arrival and the
+``-min`` values from the mean early arrival, as a reference register at the mean would, so each file holds
+at its own corner only. ``make views`` reads every file at SS and FF on the final database with no helper
+loaded, and fails when the worst setup or hold slack of the design or of any port differs from the
+committed constraints by more than the reference register's own offset from the mean plus 0.5 ps.
+
+Outline and pins
+----------------
+
+The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
+runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run top-3). The tile is
+120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
+east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
+
+The table below is generated from the final database of run top-3 by ``scripts/views_pins.tcl``, which
+``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
+the groups of each edge from its south or west end. From and To give the centres of the first and last
+pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
+``[first:last]`` has its pins in that order along the edge.
+
+.. Generated by scripts/views_pins.tcl from the final database of saimaa_sdm; do not edit.
+
+.. list-table:: Signal pins of saimaa_sdm
+   :header-rows: 1
+
+   * - Order
+     - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Interleaved with
+   * - 1
+     - ``pclk``
+     - west
+     - M4
+     - 62.844
+     - 62.844
+     -
+   * - 2
+     - ``presetn``
+     - west
+     - M4
+     - 63.132
+     - 63.132
+     -
+   * - 3
+     - ``apb_paddr[0:11]``
+     - west
+     - M4
+     - 63.420
+     - 66.588
+     -
+   * - 4
+     - ``apb_penable``
+     - west
+     - M4
+     - 66.876
+     - 66.876
+     -
+   * - 5
+     - ``apb_prdata[0:31]``
+     - west
+     - M4
+     - 67.164
+     - 76.092
+     -
+   * - 6
+     - ``apb_pready``
+     - west
+     - M4
+     - 76.380
+     - 76.380
+     -
+   * - 7
+     - ``apb_psel``
+     - west
+     - M4
+     - 76.668
+     - 76.668
+     -
+   * - 8
+     - ``apb_pslverr``
+     - west
+     - M4
+     - 76.956
+     - 76.956
+     -
+   * - 9
+     - ``apb_pwdata[0:31]``
+     - west
+     - M4
+     - 77.244
+     - 86.172
+     -
+   * - 10
+     - ``apb_pwrite``
+     - west
+     - M4
+     - 86.460
+     - 86.460
+     -
+   * - 11
+     - ``clk``
+     - west
+     - M4
+     - 87.036
+     - 87.036
+     -
+   * - 12
+     - ``rst_n``
+     - west
+     - M4
+     - 87.612
+     - 87.612
+     -
+   * - 13
+     - ``in_data[0:31]``
+     - west
+     - M4
+     - 87.900
+     - 96.828
+     -
+   * - 14
+     - ``in_ready``
+     - west
+     - M4
+     - 97.116
+     - 97.116
+     -
+   * - 15
+     - ``in_tag[0:2]``
+     - west
+     - M4
+     - 97.404
+     - 97.980
+     -
+   * - 16
+     - ``in_valid``
+     - west
+     - M4
+     - 98.268
+     - 98.268
+     -
+   * - 1
+     - ``scan_en``
+     - north
+     - M7
+     - 6.160
+     - 6.160
+     -
+   * - 2
+     - ``test_mode``
+     - north
+     - M7
+     - 11.856
+     - 11.856
+     -
+   * - 3
+     - ``scan_in[32:35]``
+     - north
+     - M7
+     - 17.552
+     - 51.856
+     - ``scan_out``
+   * - 4
+     - ``scan_out[32:35]``
+     - north
+     - M7
+     - 23.312
+     - 57.552
+     - ``scan_in``
+   * - 5
+     - ``scan_in[0:31]``
+     - north
+     - M7
+     - 70.096
+     - 547.984
+     - ``scan_out``
+   * - 6
+     - ``scan_out[0:31]``
+     - north
+     - M7
+     - 77.584
+     - 555.408
+     - ``scan_in``
+   * - 1
+     - ``out_bits[0:3]``
+     - east
+     - M4
+     - 86.460
+     - 87.324
+     -
+   * - 2
+     - ``out_valid``
+     - east
+     - M4
+     - 87.612
+     - 87.612
+     -
+
+Routing over the macro
+----------------------
+
+The macro routes its signals and its lower power grid on M1 to M7, and its abstract obstructs those layers
+with the routed shapes, merged with spacing. The parent routes nothing over the macro on M1 to M7, even in
+the gaps between the merged shapes, since the macro's timing and DRC were checked without the parent's
+wires. Signals enter at the edge pins on the pin's own layer.
+
+M8 and M9 carry the macro's power mesh over the whole die. The M8 straps are horizontal, 1.92 um wide, with
+one strap of each net every 6 um and VSS 3 um above VDD. The M9 straps are vertical, 1.92 um wide, with VDD
+at x = 10 + 12k um and VSS at x = 16 + 12k um. Both layers are the supply pins in the abstract (52 VDD and
+51 VSS straps on M9, 29 of each on M8). The parent connects its supply to these straps from above and routes
+no signal on M8 or M9 over the macro.
+
+Supplies
+--------
+
+The macro has one supply pair, ``VDD`` and ``VSS``. The sign-off's IR-drop run of the top assumes a bump
+array of 30 um pitch whose columns alternate between VDD and VSS. Each bump lands on the M9 strap of its
+net below a 16 um pad, which the run takes as three points 6 um apart along the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Bump centres (y, um)
+     - Points
+   * - VDD
+     - 10, 70, ... 610 (11 columns)
+     - 12, 42, ... 162 (6 rows)
+     - 198
+   * - VSS
+     - 40, 100, ... 580 (10 columns)
+     - 12, 42, ... 162 (6 rows)
+     - 180
+
+The points stand in the ``[power]`` table of ``signoff/saimaa_sdm.toml`` and are written by
+``scripts/bumps.py`` from the die and the bump pitch. Its rule is the table's: columns start on the first
+VDD strap at 10 um and step by the pitch, the lowest point of the first row lies 6 um above the die's edge,
+and a bump is kept while its pad lies inside the die. ``python3 scripts/bumps.py --die 624.24 177.39 --check
+signoff/saimaa_sdm.toml`` compares the table with the rule, and ``--update`` writes it after a change of the
+die. The parent's bumps must be at least this dense over the macro for the drops below to hold.
+
+The static IR-drop limit of 3% per rail is shared out as 1.0% in the tile and 2.0% in the top, because the
+drops of the two levels add (saimaa-sdm specification, Power). Each level's run takes ideal supplies at its
+own pins, the tile at its M6 supply straps and the top at the bump points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Drop
+     - Worst point
+     - Limit
+     - Run
+   * - top
+     - VDD
+     - 1.66% (11.6 mV)
+     - ``carrier[6].tile``
+     - 2.0%
+     - top-3
+   * - top
+     - VSS
+     - 1.91% (13.4 mV)
+     - ``carrier[4].tile``
+     - 2.0%
+     - top-3
+   * - tile
+     - VDD
+     - 0.39% (2.74 mV)
+     - ``sine_table``
+     - 1.0%
+     - tile-4
+   * - tile
+     - VSS
+     - 0.42% (2.91 mV)
+     - ``mixer``
+     - 1.0%
+     - tile-4
+
+Added up, the drops are 2.05% on VDD and 2.33% on VSS against the 3% limit. The power at the sustained
+workload is 228.1 mW at TT (run top-3), with each tile counted at the 21.16 mW of its own run (tile-4).
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Mean arrival at SS, TT, FF
+   * - ``clk``
+     - ``clk``
+     - 0.8889 ns
+     - 10 ns
+     - 553.6, 429.8, 361.5 ps
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 180.2, 132.2, 105.3 ps
+
+The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
+registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
+run top-3; its sign-off record gives the same figures). The registers at the ports are clocked within
+39.9 ps of that mean at SS, against a bound of 44.4 ps (run top-3). Inside each tile the mean arrival is
+242.4 ps at SS with the same driver (run tile-4's database).
+
+Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
+mean arrival at which its data may still change, and an output's budget the time before the next mean
+arrival that the parent needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min
+   * - ``in_valid``, ``in_tag``, ``in_data``
+     - ``clk``
+     - 400 ps input delay
+     - 992.0 and 515.2 ps
+   * - ``in_ready``
+     - ``clk``
+     - 400 ps output delay
+     - -192.0 and -515.2 ps
+   * - ``out_valid``, ``out_bits``
+     - ``clk``
+     - 310 ps output delay
+     - -282.0 and -515.2 ps
+   * - ``apb_*`` inputs
+     - ``pclk``
+     - 4.0 ns input delay
+     - 4197.7 and 162.7 ps
+   * - ``apb_*`` outputs
+     - ``pclk``
+     - 4.0 ns output delay
+     - 3802.3 and -162.7 ps
+
+The budgets hold with a BUFx2 (LVT) driver at every input and 5 fF of load at every output (10 fF on the
+APB ports). The scan ports on ``clk`` have 0.3 ns in ``func`` and 4.0 ns in ``shift``, and
+the scan ports on ``pclk`` 4.0 ns in both. A parent that times the macro
+through its timing models needs none of these numbers, since the models carry the insertion delay.
+
+In ``shift`` mode the mean arrival counts only the registers that keep a clock arrival in OpenSTA with
+``scan_en`` held at 1: 1,412 of the 3,140 registers on ``clk``, at 503.9 ps at SS. The shift constraint
+files carry that figure, as the committed shift constraints do.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles (56.9 ns)
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles (40 ns)
+
+Both resets are active low, asserted asynchronously and released after two edges of their clock in a reset
+synchronizer (saimaa-sdm specification, Resets). ``in_ready`` and ``out_valid`` fall as soon as ``rst_n``
+falls. The constraints bound each reset input to its synchronizers by 888.9 ps and check no hold on it. With
+``test_mode`` at 1 the synchronizers hold their outputs released.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Chain
+     - Flip-flops
+   * - 4t to 4t + 3, for t = 0 to 7
+     - ``clk``
+     - chains 0 to 3 of ``carrier[t].tile``
+     - 655, 656, 656, 656
+   * - 32 to 34
+     - ``clk``
+     - the top's chains
+     - 1045, 1045, 1046
+   * - 35
+     - ``pclk``
+     - the top's APB chain
+     - 781
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
+test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
+ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
+top-3).
+
+Estimates and checks not made
+-----------------------------
+
+The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
+models, rest on that view with 10% cell derates either way, so they are estimates.
+
+DRC ran on sampled windows: 227 of 1,134 in the top (run top-3) and 36 of 104 in the tile (run tile-4). LVS
+was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
+rules, so antennas were not checked.
+
+The top's GDS holds the SRAMs as empty cells, because the kit gives the SRAM an abstract and no layout. The
+memory's layout must be placed in them before tape-out. Standard cells and vias that the top and the tile
+share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
+tile's layout holds the same shapes in the top's GDS as in the tile's own.
+
+The modulator's loop paths meet setup at SS with no exception: worst slack +48.8 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run top-3).
