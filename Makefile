@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff views clean
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff release views clean
 
 all: views
 
@@ -108,6 +108,12 @@ floorplan-final:
 # every level from a clean checkout to GDS, the command on each level, the own checks and the views
 signoff:
 	bash scripts/signoff_all.sh
+
+# the release bars on both levels, side by side, after make signoff at the same commit
+release:
+	signoff run signoff/sdm_tile.toml -j 4 --release --out build/signoff/sdm_tile.release > build/logs/release_sdm_tile.log 2>&1 & \
+	  tile=$$!; signoff run signoff/saimaa_sdm.toml -j 8 --release --out build/signoff/saimaa_sdm.release; top=$$?; \
+	  wait $$tile; tile_status=$$?; tail -n 3 build/logs/release_sdm_tile.log; [ $$top -eq 0 ] && [ $$tile_status -eq 0 ]
 
 clean:
 	rm -rf build/*

@@ -489,26 +489,24 @@ macro grid.
 
 The clock enters at the west end of the spine. A driver at the spine's centre feeds one driver for each half
 of the spine, and these feed one buffer per stop: one west of the tiles, one per column and one at the
-modulator. Each stop drives its column's two tile clock pins and a tap for the registers nearby,
+modulator. Each stop drives its column's two tile clock pins directly and a tap for the registers nearby,
 under which the tree builder grows the register tree. The tile's registers sit behind its own tree (mean
-latency 205.8 ps at SS, written by the tile's timing view session). Once the tree is built, every stop's
-tiles are held back by a chain of BUFx12f stages (about 16.5 ps each at SS) until they are clocked with the
-latest tiles, and every tap by a chain until its registers arrive with the tiles' registers. Without it
-(run top-3), the west half of the trunk took two more repair buffers than the east half, the west tiles were
-clocked 78 ps after the east ones, the taps' registers spread over 90 ps, and the sum tree's paths across the
-spine were left with 0.3 ps of setup slack. The chains cost some on-chip variation on the port paths, whose
-clock paths part from the reference register's at the trunk.
-The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
+latency 205.8 ps at SS, written by the tile's timing view session), so a chain of BUFx12f stages ahead of
+every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
+see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
 After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
 stronger driver, and its far sinks a buffer of their own; sign-off's limit is 60 ps at TT, and routed leaves
 came out slower than their estimate. The egress registers, at the east end of the spine, are reached about
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
 of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring them to within 15 ps of the
 ingress registers' mean. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
-the router's patches from the database in memory), and where the flow's extracted slack is under 1 ps of
-setup or 3 ps of hold, one pass repeats both fixes and the data-path repairs against it, moves only new and
-resized cells, and routes again only the nets on their pins. Of the routed database and the pass's, the
-stage keeps the one with the better worst slack, and never a pass that leaves routing violations.
+the router's patches from the database in memory). Where the flow's extracted slack is negative or a clock
+pin misses its slew limit, one pass works against the extracted parasitics: it repeats both clock fixes,
+repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a
+site clear either side), and routes again the nets on their pins. Where the router stops on a pin without
+an access point (DRT-1231), the pass routes the whole top again along its guides. Of the routed database and
+the pass's, the stage keeps the one with the better worst slack among those with no miss, and never a pass
+that leaves routing violations.
 
 Power
 ~~~~~

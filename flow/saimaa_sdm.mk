@@ -58,12 +58,11 @@ top-route:
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb -- $(TOP_ORFS) do-route
 
 # ECO on the routed database against its extracted parasitics, 5_3_fillcell.odb to 5_route.odb. A pass
-# repairs with margins of 10 and 12 ps when the flow's extracted timing is short of the goal, which allows
-# for sign-off reading hold about 2 ps worse (run top-3). One pass took over an hour of detailed routing on
-# run top-3's database, so there is one.
+# repairs with margins of 10 and 12 ps when the flow's extracted timing misses, or a clock pin misses its
+# slew limit. A pass took 40 to 45 minutes, most of it routing the whole top again, so there is one.
 ECO_PASSES = 1
-ECO_SETUP_GOAL = 1
-ECO_HOLD_GOAL = 3
+ECO_SETUP_GOAL = 0
+ECO_HOLD_GOAL = 0
 TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)
 top-eco:
 	$(TOP_STAGE_RUN) top-eco --inputs $(TOP_INPUTS) $(TOP_ECO_FILES) --after top-route \

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Every level from committed files to GDS, the sign-off command on each, the project's own checks and the
-# hand-off views. The tile's sign-off runs beside the top's flow. SIGNOFF_FLAGS adds --release for a release.
+# hand-off views. The tile's sign-off runs beside the top's flow.
 set -u
 cd "$(dirname "$0")/.."
-flags=${SIGNOFF_FLAGS:---record}
+flags=--record
 logs=build/logs
 mkdir -p $logs
 failed=()

@@ -11,7 +11,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 source [file join [file dirname [info script]] clock_fix.tcl]
-source [file join [file dirname [info script]] eco_ports.tcl]
 set block [ord::get_db_block]
 
 # instances as routed
@@ -32,7 +31,7 @@ foreach inst [$block getInsts] {
 
 # clock pins and port registers
 fix_clock_slew $::env(ECO_CLOCK_SLEW) eco
-balance_ports eco
+balance_egress eco
 
 # data paths
 repair_design -slew_margin 20 -cap_margin 10

@@ -27,14 +27,14 @@ def extract(results, database, label):
     run("eco_extract.tcl", f"5_4_eco_extract_{label}", ECO_DB=database, ECO_SPEF=spef, ECO_STATUS=status)
     words = open(status).read().split()
     figures = dict(zip(words[0::2], words[1::2]))
-    if set(figures) != {"setup", "hold", "slew", "capacitance", "clock_pins", "ports"}:
+    if set(figures) != {"setup", "hold", "slew", "capacitance", "clock_pins"}:
         sys.exit(f"eco: unreadable status {status}: {' '.join(words)}")
     figures = {key: float(value) for key, value in figures.items()}
     return spef, figures
 
 
 def clean(figures):
-    return all(figures[key] == 0 for key in ("slew", "capacitance", "clock_pins", "ports"))
+    return all(figures[key] == 0 for key in ("slew", "capacitance", "clock_pins"))
 
 
 def score(figures):
@@ -74,7 +74,7 @@ def main():
     for database, label, figures in seen:
         lines.append(f"{label:7} {database:22} setup {figures['setup']:7.1f} hold {figures['hold']:7.1f} "
                      f"slew {figures['slew']:.0f} capacitance {figures['capacitance']:.0f} "
-                     f"clock_pins {figures['clock_pins']:.0f} ports {figures['ports']:.0f}")
+                     f"clock_pins {figures['clock_pins']:.0f}")
     lines.extend(notes)
     lines.append(f"result {best[1]} ({best[0]}) as 5_route.odb")
     with open(os.path.join(results, "5_4_eco.summary"), "w") as stream:

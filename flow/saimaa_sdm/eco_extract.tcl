@@ -17,16 +17,13 @@ foreach corner $::env(CORNERS) {
 }
 
 source [file join [file dirname [info script]] clock_fix.tcl]
-source [file join [file dirname [info script]] eco_ports.tcl]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 set clock_pins [llength [concat {*}[dict values [clock_misses $::env(ECO_CLOCK_SLEW)]]]]
-# 40 ps of the 44.4 ps that sign-off allows a port register
-set ports [llength [port_misses 40]]
-set line [format "setup %.1f hold %.1f slew %d capacitance %d clock_pins %d ports %d" \
-  $setup $hold $slew $capacitance $clock_pins $ports]
+set line [format "setup %.1f hold %.1f slew %d capacitance %d clock_pins %d" \
+  $setup $hold $slew $capacitance $clock_pins]
 utl::report "[file tail $::env(ECO_DB)]: $line"
 set stream [open $::env(ECO_STATUS) w]
 puts $stream $line
