@@ -109,11 +109,11 @@ floorplan-final:
 signoff:
 	bash scripts/signoff_all.sh
 
-# the release bars on both levels, side by side, after make signoff at the same commit
+# the release bars on both levels, one after the other (two sign-off runs at once ran out of memory), after
+# make signoff at the same commit
 release:
-	signoff run signoff/sdm_tile.toml -j 4 --release --out build/signoff/sdm_tile.release > build/logs/release_sdm_tile.log 2>&1 & \
-	  tile=$$!; signoff run signoff/saimaa_sdm.toml -j 8 --release --out build/signoff/saimaa_sdm.release; top=$$?; \
-	  wait $$tile; tile_status=$$?; tail -n 3 build/logs/release_sdm_tile.log; [ $$top -eq 0 ] && [ $$tile_status -eq 0 ]
+	signoff run signoff/sdm_tile.toml -j 4 --release --out build/signoff/sdm_tile.release
+	signoff run signoff/saimaa_sdm.toml -j 8 --release --out build/signoff/saimaa_sdm.release
 
 clean:
 	rm -rf build/*

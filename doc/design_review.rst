@@ -42,7 +42,8 @@ Findings on the first plan
      - serious
      - Four-phase level handshake started by the core, committed copy frozen until the request falls, each
        side abandons on the other side's reset.
-     - ``+test=resets``; ``+test=exchange``
+     - ``+test=resets``; ``+test=exchange``; ``+test=status_resets`` (a reset in each cycle of a status
+       transfer, no torn counter read)
    * - 5
      - A word accepted just before the read slot is written in the slot, a read and a write on one
        single-port SRAM.

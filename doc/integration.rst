@@ -6,9 +6,11 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run tile-4 for the tile and run top-3 for the top, as recorded under
-``runs/``. ``make views`` was run on the final databases of those two runs. A later ``make signoff``
-replaces the databases, and the figures here are then updated from its run record.
+The figures below come from run signoff-1, one ``make signoff`` of both levels from an empty build folder
+(``runs/signoff-1.rst``). Its databases are the same as those of run tile-4 for the tile and run top-3 for
+the top, built again from the same inputs at the same thread count, so figures measured on those runs'
+databases carry their names. Power and IR drop were measured again in run signoff-1, on the sustained
+workload of 12,800 clocks.
 
 Views
 -----
@@ -354,16 +356,16 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - top-3
    * - tile
      - VDD
-     - 0.39% (2.74 mV)
+     - 0.44% (3.06 mV)
      - ``sine_table``
      - 1.0%
-     - tile-4
+     - signoff-1
    * - tile
      - VSS
-     - 0.42% (2.91 mV)
+     - 0.43% (3.01 mV)
      - ``mixer``
      - 1.0%
-     - tile-4
+     - signoff-1
 
 Added up, the drops are 2.05% on VDD and 2.33% on VSS against the 3% limit. The power at the sustained
 workload is 228.1 mW at TT (run top-3), with each tile counted at the 21.16 mW of its own run (tile-4).

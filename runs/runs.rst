@@ -96,6 +96,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 35,895 routed
      - 4,948 (own cells)
+   * - signoff-1
+     - ``sdm_tile``
+     - 128
+     - GDS, sign-off: SIGNOFF PASS, release PASS (same database as tile-4)
+     - +25.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 39,689 routed
+     - 5,057
+   * - signoff-1
+     - ``saimaa_sdm``
+     - 128
+     - GDS, sign-off: SIGNOFF FAIL on IR drop (VSS 2.07%), all else passed (same database as top-3)
+     - +0.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 35,895 routed
+     - 4,948 (own cells)
 
 Records
 -------
@@ -109,6 +131,8 @@ Records
    top-1
    top-2
    top-3
+   signoff-1
+   workload
    sine-depth
    mutants
 
@@ -168,3 +192,36 @@ On the final tile netlist it reports ``SCAN_SHIFT PASS`` with chains of 655, 656
      - copy of the top's floorplan database with ``carrier[2].sram`` moved up by 0.024 um
      - ``TOP_ODB=build/owncheck/sram_off_track.odb openroad -exit -no_init scripts/check_floorplan_top.tcl``
      - ``FAIL carrier\[2\].sram/memory (R180): 74 signal pins off the M4 tracks``, exit 1
+
+Checks added for run signoff-1, each seen failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/flat_timing.sh``, register clocks
+     - run top-3's netlists in shift mode at FF, with the ``scan_en`` case on the port as before (a copy of
+       the script with the redirection to the scan registers' SE pins switched off)
+     - ``FLAT_TIMING ff shift FAIL: 22528 register clock pins have no clock arrival`` (2,387 of 24,915
+       clocked), exit 1
+   * - ``+test=status_resets``
+     - a copy of the status crossing whose take loads only the underrun field, the others every ``pclk``
+     - ``BENCH FAIL status_resets``, ``UNDERRUN_COUNT`` read at its old value after a counter had read its
+       new one; the other eleven runs pass on that copy
+   * - ``scripts/loop_report.tcl``
+     - the functional SDC with a ``set_multicycle_path`` on ``modulator/held_2[5]``, and again with a
+       ``set_false_path -through`` a net between loop registers
+     - both exceptions flagged and no report written, exit 1; two exceptions off the loop in the same file
+       were not flagged
+   * - ``scripts/views_constraints.tcl``, standalone SDC
+     - a standalone SDC with the ``out_bits[0]`` output delay changed
+     - the port's slack 10.0 ps against 20.3 ps under the committed SDC, outside the tolerance, exit 1
+   * - ``scripts/bumps.py --check``
+     - a wrong die size, and a wrong pitch
+     - the lists differ from the configuration's, exit 1
+   * - ``scripts/stage.py``
+     - an input that does not exist, a stage whose upstream stage has not run, a JSON key that does not exist
+     - ``stage: input missing is missing``, ``stage: s3 runs after nope, which has not run``, ``stage: input
+       d.json has no key nokey``, exit 1 each

@@ -118,3 +118,9 @@ therefore stays in the testbench as the power workload, and needs no target of i
 Not checked here: the top's gate-level check with the new testbench, since the top's final netlist was being
 rebuilt, and the power and IR-drop figures of either level on the new activity. Those figures may move from
 the ones recorded in the sign-off table, because the activity now comes from a different and longer run.
+
+The testbench, the vector generator and the vectors were committed in e4423be. In run signoff-1 (commit
+ec21f47) the sign-off command ran the bench with this workload on the RTL and its gate-level check on both
+levels' final netlists: ``gatesim`` passed on the tile and on the top (24 of 24 items). Its activity gave the
+power: 22.92 mW a tile (21.16 mW on the former workload) and a top IR drop on VSS of 2.07%, which misses the
+top's 2% share (``runs/signoff-1.rst``).

@@ -25,7 +25,7 @@ if ! step tile-flow make tile-placed tile-cts tile-route tile-final tile-abstrac
   exit 1
 fi
 
-# tile sign-off beside the top flow and the top's sign-off
+# tile sign-off beside the top flow, then the top's sign-off
 step tile-signoff signoff run signoff/sdm_tile.toml -j 4 $flags > $logs/signoff_sdm_tile.log 2>&1 &
 tile_signoff=$!
 if ! step top-flow make top-placed top-cts top-route top-eco top-final; then
@@ -34,11 +34,12 @@ if ! step top-flow make top-placed top-cts top-route top-eco top-final; then
   echo "SIGNOFF_ALL FAIL: the top flow stopped"
   exit 1
 fi
+# The two sign-off runs together ran the machine out of memory (48 GB), so the top's waits for the tile's.
+wait $tile_signoff || failed+=(tile-signoff)
+tail -n 3 $logs/signoff_sdm_tile.log
 step top-signoff signoff run signoff/saimaa_sdm.toml -j 8 $flags > $logs/signoff_saimaa_sdm.log 2>&1
 [ $? -eq 0 ] || failed+=(top-signoff)
 tail -n 3 $logs/signoff_saimaa_sdm.log
-wait $tile_signoff || failed+=(tile-signoff)
-tail -n 3 $logs/signoff_sdm_tile.log
 
 # own checks and views
 step own-checks make -k own-checks > $logs/own_checks.log 2>&1 || failed+=(own-checks)
