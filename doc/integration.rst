@@ -344,16 +344,16 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - Run
    * - top
      - VDD
-     - 1.66% (11.6 mV)
+     - 1.80% (12.6 mV)
      - ``carrier[6].tile``
      - 2.0%
-     - top-3
+     - signoff-1
    * - top
      - VSS
-     - 1.91% (13.4 mV)
+     - 2.07% (14.5 mV), over its share
      - ``carrier[4].tile``
      - 2.0%
-     - top-3
+     - signoff-1
    * - tile
      - VDD
      - 0.44% (3.06 mV)
@@ -367,8 +367,9 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - 1.0%
      - signoff-1
 
-Added up, the drops are 2.05% on VDD and 2.33% on VSS against the 3% limit. The power at the sustained
-workload is 228.1 mW at TT (run top-3), with each tile counted at the 21.16 mW of its own run (tile-4).
+Added up, the drops are 2.24% on VDD and 2.50% on VSS against the 3% limit, but the top's VSS drop exceeds
+its 2.0% share on the sustained workload, so the top is not signed off (``signoff/pending``). The power at the sustained workload
+is 243.1 mW at TT (run signoff-1), with each tile counted at the 22.92 mW of its own run.
 
 Clocks and port timing
 ----------------------

@@ -102,7 +102,13 @@ The tile's ``signoff run --release`` at ec21f47 gave SIGNOFF PASS, 28 checks (th
 
 ::
 
-   TOP_SIGNOFF_PLACEHOLDER
+   SIGNOFF FAIL saimaa_sdm (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna,
+   rebuilt, faults, record (written)
+   fail drop/VSS: 2.0737 % (at most 2), 14.5 mV at carrier[4].tile (374.976, 133.36)
+   drop/VDD 1.80% (12.6 mV at carrier[6].tile)
+   setup slack +0.32 ps, hold slack +3.05 ps (SS and FF, both modes), clocks 16 of 16
+   power 243.1 mW (each tile counted with the 22.92 mW of its own run)
+   DRC on 227 of 1,134 windows, 33 minutes in all at -j 8
 
 The top's IR drop on VSS misses: the sustained workload (``runs/workload.rst``) draws 22.92 mW a tile
 against the 21.16 mW of the former 3,200-clock workload, and the drop grew in proportion from run top-3's

@@ -9,7 +9,7 @@ saimaa_sdm,exceptions,16
 saimaa_sdm,hold_slack_ns,0.003053
 saimaa_sdm,max_delays_ns,0.8889
 saimaa_sdm,period_ns,0.8889
-saimaa_sdm,power_mw,228.133
+saimaa_sdm,power_mw,243.1
 saimaa_sdm,setup_slack_ns,0.00032
 saimaa_sdm,synth_cells,29526
 saimaa_sdm,timed_endpoints,17270
@@ -23,7 +23,7 @@ sdm_tile,excepted_endpoints,0
 sdm_tile,exceptions,2
 sdm_tile,hold_slack_ns,0.007123
 sdm_tile,period_ns,0.8889
-sdm_tile,power_mw,21.1619
+sdm_tile,power_mw,22.9207
 sdm_tile,setup_slack_ns,0.025006
 sdm_tile,synth_cells,41274
 sdm_tile,timed_endpoints,10652
