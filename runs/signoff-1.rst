@@ -14,7 +14,12 @@ The folder was emptied at 15:12 and ``make signoff`` started at commit e4423be. 
 (44 minutes to the abstract) and came out identical to run tile-4's: the top's clock-tree hook measured the
 same tile clock pins to 0.1 ps on run tile-4's views and on these. The final ``make signoff`` ran at commit
 ec21f47. Its stage stamps kept all seven tile stages, since none of their inputs differs between the two
-commits, and reran the top from synthesis, since its clock-tree hook had changed.
+commits, and reran the top from synthesis, since its clock-tree hook had changed. The first run was moved
+to commits c873535 and 7517210 while its top stages ran (those commits changed views, documents and the ECO
+files only) and was stopped at the top's routing, when the balance of attempt 2 below was dropped. The first
+``make signoff`` at ec21f47 was stopped after its top's clock tree, because its tile sign-off run had been
+killed out of memory beside a CI run (Verilator, signal 9). The next one, at the same commit, kept every
+stage built so far and is the run recorded here.
 
 Margin at the cause: the clock along the spine
 ----------------------------------------------
