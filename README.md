@@ -25,7 +25,7 @@ item: static IR drop on VSS is 2.07% against the top's 2% share (28 checks passe
 Every other check passed, timing included. The drop rose from run top-3's 1.91% because the sustained workload, now 12,800 clocks with
 delays over 0 to 256, draws 22.92 mW a tile against 21.16 mW. The miss is listed in `signoff/pending`. The
 project's own checks passed on the final netlists, and `make views` built the hand-off views. No release is
-tagged. Figures are in `runs/signoff.csv`. CI (`bash .ci/run`) passed in 964 s on a clean clone of ec21f47.
+tagged. Figures are in `runs/signoff.csv`. CI (`bash .ci/run`) passed in 964 s on a clean clone of ec21f47, and in 1,144 s on 24d1270.
 The RTL is frozen at commit fa1fb35.
 
 The databases of run signoff-1 are those of run tile-4 and run top-3, built again from the same inputs: the
