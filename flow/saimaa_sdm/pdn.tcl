@@ -14,7 +14,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps over the whole core, down to the tiles' M6 straps and the cells' M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $::env(TOP_M7_OFFSET)
+# Most of the top's drop lies in the tiles' own M6 supply straps (0.288 um), between the M7 straps that feed
+# them: at one strap of each net every 10.8 um the top dropped 2.07% on VSS against its 2%, and 0.46% with
+# M6 taken as ideal. One strap of each net every 5.4 um feeds the tiles twice as often.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $::env(TOP_M7_OFFSET)
 
 # M8 and M9 mesh
 # M8 and M9 carry the bumps' current across the die, and at 1.6 um every 10.8 um (M8) and every 20 um (M9)
