@@ -102,28 +102,43 @@ $touched nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router can stop on a pin that has no access point left (DRT-1231): on run top-3's database and on
-# that of the next run it did so on a scan flop's SE or SI pin with only the touched nets' wires removed,
-# and again with those of every cell within 2 um, but not with every signal wire removed. The top is then
-# routed again along the guides.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 30 -verbose 1 -drc_report_iter_step 5]
-foreach attempt {touched all} {
-  if {$attempt eq "all"} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the pass did
+# not touch but whose wires it had to move: in run signoff-2 two iterations in, on two register pins. The
+# driver then runs the pass again in a new session with those pins' nets unrouted too (ECO_PINS, a file
+# of pin names), and at last with every signal wire removed (ECO_ALL). A retry in the stopped session left
+# 386 spacing violations that no later iteration removed.
+set extra 0
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+  set stream [open $::env(ECO_PINS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
     }
-    utl::report "eco: every signal wire removed, $destroyed more"
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $name"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr extra
+    }
   }
-  if {![catch {detailed_route {*}$route_args} message]} break
-  if {$attempt eq "all" || ![string match *DRT-1231* $message]} {
-    error "eco: detailed route stopped: $message"
-  }
+  close $stream
+  utl::report "eco: wires of $extra more nets removed, on the pins in $::env(ECO_PINS)"
 }
-utl::report "eco: routed with the wires of the $attempt nets removed"
+if {[info exists ::env(ECO_ALL)] && $::env(ECO_ALL)} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr extra
+  }
+  utl::report "eco: every signal wire removed, $extra more"
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 30 -verbose 1 -drc_report_iter_step 5
 
 # a pass that leaves routing violations is written, but not taken as the stage's result
 set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

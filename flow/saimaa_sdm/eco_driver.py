@@ -5,6 +5,7 @@ never kept. Usage: eco_driver.py RESULTS_DIR PASSES SETUP_GOAL HOLD_GOAL, with O
 flow's make command.
 """
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -42,6 +43,36 @@ def score(figures):
     return (met, min(figures["setup"], figures["hold"]))
 
 
+def route_pass(results, number, database, spef, output, notes):
+    """One pass, run again in a new session while the router stops on pins without access (DRT-1231):
+    twice with those pins' nets unrouted too, then with every signal wire removed."""
+    pins = []
+    listed = os.path.join(results, f"5_4_eco_pass{number}.pins")
+    if os.path.exists(listed):
+        os.remove(listed)
+    logs = os.environ["ECO_LOG_DIR"]
+    for attempt in range(4):
+        stem = f"5_4_eco_pass{number}" + (f"_retry{attempt}" if attempt else "")
+        settings = dict(ECO_DB=database, ECO_SPEF=spef, ECO_OUT=os.path.join(results, output))
+        if pins:
+            settings["ECO_PINS"] = listed
+        if attempt == 3:
+            settings["ECO_ALL"] = 1
+        try:
+            run("eco.tcl", stem, **settings)
+            return True
+        except subprocess.CalledProcessError:
+            log = open(os.path.join(logs, f"{stem}.log"), errors="replace").read()
+            found = re.findall(r"DRT-1231\] Pin (\S+) does not have access point", log)
+            if not found:
+                return False
+            pins.extend(pin for pin in found if pin not in pins)
+            with open(listed, "w") as stream:
+                stream.write("\n".join(pins) + "\n")
+            notes.append(f"pass{number}: {stem} stopped with DRT-1231 on {', '.join(found)}")
+    return False
+
+
 def main():
     results, passes, setup_goal, hold_goal = sys.argv[1], int(sys.argv[2]), float(sys.argv[3]), float(sys.argv[4])
     database = "5_3_fillcell.odb"
@@ -56,10 +87,7 @@ def main():
         if number == passes:
             break
         output = f"5_4_eco_pass{number + 1}.odb"
-        try:
-            run("eco.tcl", f"5_4_eco_pass{number + 1}", ECO_DB=database, ECO_SPEF=spef,
-                ECO_OUT=os.path.join(results, output))
-        except subprocess.CalledProcessError:
+        if not route_pass(results, number + 1, database, spef, output, notes):
             notes.append(f"pass{number + 1} stopped and is not taken")
             break
         violations = int(open(os.path.join(results, output + ".violations")).read())
