@@ -296,8 +296,9 @@ wires. Signals enter at the edge pins on the pin's own layer.
 M8 and M9 carry the macro's power mesh over the whole die. The M8 straps are horizontal, 1.92 um wide, with
 one strap of each net every 6 um and VSS 3 um above VDD. The M9 straps are vertical, 1.92 um wide, with VDD
 at x = 10 + 12k um and VSS at x = 16 + 12k um. Both layers are the supply pins in the abstract (52 VDD and
-51 VSS straps on M9, 29 of each on M8). The parent connects its supply to these straps from above and routes
-no signal on M8 or M9 over the macro.
+51 VSS straps on M9, 29 of each on M8). Below them, vertical M7 straps 0.544 um wide, one of each net every
+5.4 um, feed the tiles' M6 supply straps and the cells' M6 straps. The parent connects its supply to the M9
+straps from above and routes no signal on M8 or M9 over the macro.
 
 Supplies
 --------

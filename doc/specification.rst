@@ -484,7 +484,7 @@ is 624.240 x 177.390 um.
 
 Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
 edge beside the modulator, ``scan_*`` and ``test_mode`` on the north edge. The top routes signals up to M7.
-M8 and M9 carry a power mesh (straps 1.92 um wide, M8 every 6 um, M9 every 12 um), M7 straps drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
+M8 and M9 carry a power mesh (straps 1.92 um wide, M8 every 6 um, M9 every 12 um), M7 straps (0.544 um, each net every 5.4 um) drop onto the tiles' M6 supply pins, and the SRAMs are reached by a
 macro grid.
 
 The clock enters at the west end of the spine. A driver at the spine's centre feeds one driver for each half

@@ -118,6 +118,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 35,895 routed
      - 4,948 (own cells)
+   * - signoff-2
+     - ``sdm_tile``
+     - 128
+     - GDS, sign-off: SIGNOFF PASS, release PASS (rebuilt on a new machine, same figures as tile-4)
+     - +25.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 39,689 routed
+     - 5,057
+   * - signoff-2
+     - ``saimaa_sdm``
+     - 128
+     - GDS, sign-off: SIGNOFF FAIL on one hold endpoint (-5.4 ps) and one clock pin's slew; IR drop met
+     - +27.4
+     - 0
+     - -3.4
+     - 0
+     - 0
+     - 35,947 placed
+     - 4,949 (own cells)
 
 Records
 -------
@@ -132,6 +154,7 @@ Records
    top-2
    top-3
    signoff-1
+   signoff-2
    workload
    sine-depth
    mutants
