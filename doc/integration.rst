@@ -6,11 +6,12 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-1, one ``make signoff`` of both levels from an empty build folder
-(``runs/signoff-1.rst``). Its databases are the same as those of run tile-4 for the tile and run top-3 for
-the top, built again from the same inputs at the same thread count, so figures measured on those runs'
-databases carry their names. Power and IR drop were measured again in run signoff-1, on the sustained
-workload of 12,800 clocks.
+The figures below come from run signoff-2, one ``make signoff`` of both levels from an empty build folder
+(``runs/signoff-2.rst``), the database of release 1.0. Its tile database is the same as that of run tile-4,
+built again from the same inputs at the same thread count, so figures measured on that run's database carry
+its name. The top was built again in run signoff-2 with denser M7 straps. Power and IR drop were measured on
+the sustained workload of 12,800 clocks. The top is not signed off: its sign-off misses hold on one input
+by 5.4 ps and slew on one register clock pin (see the README).
 
 Views
 -----
@@ -18,7 +19,7 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. On run top-3's databases ``make views`` took 12.5 minutes at 4 threads, most of it
+ends with ``make views``. In run signoff-2 ``make views`` took 13 minutes at 4 threads, most of it
 in its 27 openroad sessions.
 
 .. list-table::
@@ -94,11 +95,11 @@ Outline and pins
 ----------------
 
 The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run top-3). The tile is
+runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-2). The tile is
 120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run top-3 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-2 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -345,32 +346,31 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - Run
    * - top
      - VDD
-     - 1.80% (12.6 mV)
-     - ``carrier[6].tile``
+     - 1.38% (9.64 mV)
+     - ``carrier[4].sram``
      - 2.0%
-     - signoff-1
+     - signoff-2
    * - top
      - VSS
-     - 2.07% (14.5 mV), over its share
-     - ``carrier[4].tile``
+     - 1.57% (11.0 mV)
+     - ``carrier[0].sram``
      - 2.0%
-     - signoff-1
+     - signoff-2
    * - tile
      - VDD
      - 0.44% (3.06 mV)
      - ``sine_table``
      - 1.0%
-     - signoff-1
+     - signoff-2
    * - tile
      - VSS
      - 0.43% (3.01 mV)
      - ``mixer``
      - 1.0%
-     - signoff-1
+     - signoff-2
 
-Added up, the drops are 2.24% on VDD and 2.50% on VSS against the 3% limit, but the top's VSS drop exceeds
-its 2.0% share on the sustained workload, so the top is not signed off (``signoff/pending``). The power at the sustained workload
-is 243.1 mW at TT (run signoff-1), with each tile counted at the 22.92 mW of its own run.
+Added up, the drops are 1.82% on VDD and 2.00% on VSS against the 3% limit. The power at the sustained
+workload is 243.06 mW at TT (run signoff-2), with each tile counted at the 22.92 mW of its own run.
 
 Clocks and port timing
 ----------------------
@@ -387,17 +387,17 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 553.6, 429.8, 361.5 ps
+     - 549.4, 429.8, 363.4 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - 180.2, 132.2, 105.3 ps
+     - 180.8, 132.5, 105.4 ps
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run top-3; its sign-off record gives the same figures). The registers at the ports are clocked within
-39.9 ps of that mean at SS, against a bound of 44.4 ps (run top-3). Inside each tile the mean arrival is
+run signoff-2; its sign-off run gives 549.4 ps at SS too). The registers at the ports are clocked within
+38.6 ps of that mean at SS, against a bound of 44.4 ps (run signoff-2). Inside each tile the mean arrival is
 242.4 ps at SS with the same driver (run tile-4's database).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
@@ -414,32 +414,32 @@ arrival that the parent needs.
    * - ``in_valid``, ``in_tag``, ``in_data``
      - ``clk``
      - 400 ps input delay
-     - 992.0 and 515.2 ps
+     - 987.6 and 511.1 ps
    * - ``in_ready``
      - ``clk``
      - 400 ps output delay
-     - -192.0 and -515.2 ps
+     - -187.6 and -511.1 ps
    * - ``out_valid``, ``out_bits``
      - ``clk``
      - 310 ps output delay
-     - -282.0 and -515.2 ps
+     - -277.6 and -511.1 ps
    * - ``apb_*`` inputs
      - ``pclk``
      - 4.0 ns input delay
-     - 4197.7 and 162.7 ps
+     - 4198.3 and 163.3 ps
    * - ``apb_*`` outputs
      - ``pclk``
      - 4.0 ns output delay
-     - 3802.3 and -162.7 ps
+     - 3801.7 and -163.3 ps
 
 The budgets hold with a BUFx2 (LVT) driver at every input and 5 fF of load at every output (10 fF on the
 APB ports). The scan ports on ``clk`` have 0.3 ns in ``func`` and 4.0 ns in ``shift``, and
 the scan ports on ``pclk`` 4.0 ns in both. A parent that times the macro
 through its timing models needs none of these numbers, since the models carry the insertion delay.
 
-In ``shift`` mode the mean arrival counts only the registers that keep a clock arrival in OpenSTA with
-``scan_en`` held at 1: 1,412 of the 3,140 registers on ``clk``, at 503.9 ps at SS. The shift constraint
-files carry that figure, as the committed shift constraints do.
+In ``shift`` mode ``scan_en`` is held at 1 on the scan registers' SE pins only, so that every register keeps
+its clock arrival in OpenSTA (an ICG whose SE is held at 1 passes no edge there). All 3,140 registers on
+``clk`` count, and the mean arrival is the same as in ``func``.
 
 Resets
 ------
@@ -488,7 +488,7 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-top-3).
+signoff-2).
 
 Estimates and checks not made
 -----------------------------
@@ -496,7 +496,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 227 of 1,134 in the top (run top-3) and 36 of 104 in the tile (run tile-4). LVS
+DRC ran on sampled windows: 227 of 1,134 in the top (run signoff-2) and 36 of 104 in the tile (run tile-4). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -505,5 +505,5 @@ memory's layout must be placed in them before tape-out. Standard cells and vias 
 share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
-The modulator's loop paths meet setup at SS with no exception: worst slack +48.8 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run top-3).
+The modulator's loop paths meet setup at SS with no exception: worst slack +53.5 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-2).

@@ -129,9 +129,12 @@ Result
    top signoff --record      SIGNOFF FAIL, 27 passed, failed slack and clocks, 33 minutes at -j 8
    own checks                four-state, scan shift of both levels, loop paths, SLVT share, floorplan: PASS
                              flat timing: FAIL (SS func setup, below)
-   views                     make views, see the README
+   views                     make views PASS, 29 files and the manifest, 13 minutes at 4 threads
 
-The tile's ``signoff run --release`` at 1f79323 gave SIGNOFF PASS, 28 checks, beside the ECO stage.
+The tile's ``signoff run --release`` at 1f79323 gave SIGNOFF PASS, 28 checks, beside the ECO stage. The
+record's own commits landed while the run's own checks and views ran, so ``make views`` and the loop report
+(``runs/loop_paths.rpt``) name commit 3519524; the commits after 1f79323 changed only records, documents and
+``signoff/pending``, none of which is an input of a flow stage or a view.
 
 The top's database is the one that attempt 1 signed off, and the sign-off run repeated its figures:
 
@@ -146,7 +149,7 @@ The top's database is the one that attempt 1 signed off, and the sign-off run re
    drc                  passed on 227 of 1,134 windows; LVS by tracing metal to the cells' pins
 
 With the denser M7 straps the worst drop moved from the tiles to the SRAMs at the west edge. The tile's own
-drop (0.44% VDD, 0.43% VSS, run signoff-1, same database) adds to 1.82% and 2.00% against the 3% limit.
+drop in the same run (0.44% VDD, 0.43% VSS) adds up to 1.82% and 2.00% against the 3% limit.
 
 The project's own checks on the final netlists:
 

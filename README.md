@@ -33,7 +33,9 @@ tiles' M6 supply straps every 5.4 um instead of every 10.8 um, and the drop is V
 against the top's 2% share. Setup at sign-off rose from +0.32 ps to +27.4 ps with the new routing. The
 ECO stage's pass repaired both misses and, for the first time, routed incrementally (after a retry in a new
 session), but its clock-leaf buffer moved another register's hold to -7.6 ps, so the pass was not taken.
-The top's `--release` run was not made, since its sign-off fails. Figures are in `runs/signoff.csv`. The RTL is frozen at commit
+The top's `--release` run was not made, since its sign-off fails. Figures are in `runs/signoff.csv`.
+CI (`bash .ci/run`) passed in 999 s on a clean clone of 32dd5c4, whose code and configuration are those
+of 1f79323. The RTL is frozen at commit
 fa1fb35. To rebuild the release, check out `v1.0`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`.
 
