@@ -504,7 +504,8 @@ the router's patches from the database in memory). Where the flow's extracted sl
 pin misses its slew limit, one pass works against the extracted parasitics: it repeats both clock fixes,
 repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a
 site clear either side), and routes again the nets on their pins. Where the router stops on a pin without
-an access point (DRT-1231), the pass routes the whole top again along its guides. Of the routed database and
+an access point (DRT-1231), the pass is run again in a new session with the nets on the named pins unrouted
+too, at most twice, and then once with every signal wire removed and routed again along the guides. Of the routed database and
 the pass's, the stage keeps the one with the better worst slack among those with no miss, and never a pass
 that leaves routing violations.
 
