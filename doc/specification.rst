@@ -500,14 +500,16 @@ came out slower than their estimate. The egress registers, at the east end of th
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
 of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring them to within 15 ps of the
 ingress registers' mean. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
-the router's patches from the database in memory). Where the flow's extracted slack is negative or a clock
-pin misses its slew limit, one pass works against the extracted parasitics: it repeats both clock fixes,
+the router's patches from the database in memory). Where the flow's extracted slack is under 5 ps or a clock
+pin misses its slew limit, a pass works against the extracted parasitics: it repeats both clock fixes,
 repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a
 site clear either side), and routes again the nets on their pins. Where the router stops on a pin without
 an access point (DRT-1231), the pass is run again in a new session with the nets on the named pins unrouted
-too, at most twice, and then once with every signal wire removed and routed again along the guides. Of the routed database and
-the pass's, the stage keeps the one with the better worst slack among those with no miss, and never a pass
-that leaves routing violations.
+too, at most twice, and then once with every signal wire removed and routed again along the guides. A
+second pass follows on the first one's database while the goal is not met: the first pass times the nets of
+its new clock buffers without wires, and in run signoff-2 such a buffer moved a register's hold to -7.6 ps.
+Of the routed database and the passes', the stage keeps the one with the better worst slack among those with
+no miss, and never a pass that leaves routing violations.
 
 Power
 ~~~~~

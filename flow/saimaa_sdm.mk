@@ -58,11 +58,13 @@ top-route:
 	  --outputs $(TOP_RESULTS)/5_3_fillcell.odb -- $(TOP_ORFS) do-route
 
 # ECO on the routed database against its extracted parasitics, 5_3_fillcell.odb to 5_route.odb. A pass
-# repairs with margins of 10 and 12 ps when the flow's extracted timing misses, or a clock pin misses its
-# slew limit. A pass took 40 to 45 minutes, most of it routing the whole top again, so there is one.
-ECO_PASSES = 1
-ECO_SETUP_GOAL = 0
-ECO_HOLD_GOAL = 0
+# repairs with margins of 10 and 12 ps when the flow's extracted slack is under the goal of 5 ps, or a clock
+# pin misses its slew limit. A second pass mends what the first one's new clock nets did to hold, since the
+# first times them without wires (run signoff-2: hold -7.6 ps behind a clock leaf's new buffer). A pass
+# took 45 to 55 minutes in run signoff-2, a retry after DRT-1231 included.
+ECO_PASSES = 2
+ECO_SETUP_GOAL = 5
+ECO_HOLD_GOAL = 5
 TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)
 top-eco:
 	$(TOP_STAGE_RUN) top-eco --inputs $(TOP_INPUTS) $(TOP_ECO_FILES) --after top-route \
