@@ -140,6 +140,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 35,947 placed
      - 4,949 (own cells)
+   * - signoff-3
+     - ``sdm_tile``
+     - 128
+     - GDS, sign-off: SIGNOFF PASS (same database and figures as signoff-2)
+     - +25.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 39,689 routed
+     - 5,057
+   * - signoff-3
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes; sign-off: every check met (the record run failed only on two stale pending rows)
+     - +18.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 35,969 routed
+     - 4,951 (own cells)
 
 Records
 -------
@@ -155,6 +177,7 @@ Records
    top-3
    signoff-1
    signoff-2
+   signoff-3
    workload
    sine-depth
    mutants
