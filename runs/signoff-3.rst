@@ -21,7 +21,8 @@ flow on another branch (below) ran beside it, so the stage times are longer than
    top flow               synthesis to detailed route 55 minutes, the ECO stage 104 minutes, final and GDS
    top signoff --record   SIGNOFF FAIL, 27 passed, failed slack and clocks (below), 36 minutes at -j 8
    own checks             flat timing FAIL (below); four-state, scan shift, loop paths, SLVT, floorplan PASS
-   views                  make views, after the records below were committed (inputs as c2d225f)
+   views                  make views, 13 minutes; they and runs/loop_paths.rpt name commit b733cb1 with a
+                          dirty tree (runs/signoff.csv and this record, inputs of no view); flow inputs as c2d225f
 
 The top's flow repeated run signoff-2 exactly up to the routed database (setup +27.4 ps, hold -3.4 ps, one
 clock pin over 55 ps at SS in the flow's extraction). The ECO stage (``build/saimaa_sdm/results/5_4_eco.summary``):
