@@ -30,6 +30,33 @@ proc centre_of {pins} {
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
 }
 
+# sinks in groups whose members lie within reach (um, Manhattan) of another member of the group
+proc sink_groups {pins reach} {
+  set groups {}
+  foreach pin $pins {
+    lassign [centre_of [list $pin]] x y
+    set joined [list $pin]
+    set apart {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [centre_of [list $member]] member_x member_y
+        if {abs($member_x - $x) + abs($member_y - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend apart $group
+      }
+    }
+    set groups [linsert $apart end $joined]
+  }
+  return $groups
+}
+
 proc clock_pin {cell} {
   return [get_pins -of_objects $cell -filter "name==CLK"]
 }
@@ -60,11 +87,16 @@ proc fix_clock_slew {limit label {estimate 0}} {
   set count 0
   refresh_estimate $estimate
   dict for {net pins} [clock_misses $limit] {
-    refresh_estimate $estimate
-    set name "${label}_clock_split_[incr count]"
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
-      -location [centre_of $pins] -buffer_name $name -net_name ${name}_net
-    utl::report "  $net: [llength $pins] sinks on a buffer of their own ($name)"
+    # One buffer for each group of nearby sinks. A single buffer at the centre of all of a leaf's misses
+    # left carrier[2].feeder/feed_data[12] 96 um from it, and that pin routed to 73.6 ps at SS (run
+    # signoff-2's routed database, six of the seven sinks 96 to 121 um east of it).
+    foreach group [sink_groups $pins 20] {
+      refresh_estimate $estimate
+      set name "${label}_clock_split_[incr count]"
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net] -load_pins $group \
+        -location [centre_of $group] -buffer_name $name -net_name ${name}_net
+      utl::report "  $net: [llength $group] sinks on a buffer of their own ($name)"
+    }
   }
   utl::report "$label: clock pins over $limit ps after the fix: [llength [concat {*}[dict values [clock_misses $limit]]]]"
 }

@@ -16,7 +16,33 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(RESULTS_DIR)/sdm_tile_$corner.lib
+write_timing_model -scene $corner $::env(RESULTS_DIR)/sdm_tile_$corner.lib.model
+
+# The model's setup and hold at each input are scalars, measured with an ideal edge at the pin, and its
+# inputs carry no slew limit. The top then drove carrier[6]'s feed_data[12] over 410 um from one BUFx3:
+# 762 ps at the pin, which the view neither flagged nor timed, and flat timing missed setup by 2.9 ps
+# there while the view passed it by 30 ps (run signoff-2's database). Every input but the clock gets a
+# limit of 100 ps, so that the top's repair buffers such wires and the scalars hold.
+set input_slew 100
+set source [open $::env(RESULTS_DIR)/sdm_tile_$corner.lib.model]
+set target [open $::env(RESULTS_DIR)/sdm_tile_$corner.lib w]
+set pin ""
+set limited 0
+while {[gets $source line] >= 0} {
+  puts $target $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} continue
+  if {$pin ne "" && $pin ne "clk" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $target "${indent}max_transition : $input_slew;"
+    incr limited
+  }
+}
+close $source
+close $target
+file delete $::env(RESULTS_DIR)/sdm_tile_$corner.lib.model
+if {$limited < 30} {
+  utl::error FLW 940 "only $limited input pins found in the $corner timing model"
+}
+utl::report "tile view $corner: max_transition $input_slew ps on $limited input pins"
 
 # mean clock arrival at the registers, which the top balances its own registers against
 set latency [open $::env(RESULTS_DIR)/sdm_tile_clock_latency_$corner.txt w]
