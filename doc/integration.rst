@@ -79,6 +79,12 @@ drivers, because the model would count a port's driving cell into every arc from
 BUFx2 driver on the clock moves the mean arrival at the registers from 205.8 ps to 242.4 ps at SS (run
 tile-4's database). The clock insertion delay is inside the arcs. There is no model of the shift mode.
 
+The models give each input's setup and hold as scalars, taken with an ideal edge at the pin, so every input
+but the clocks carries a ``max_transition`` of 100 ps, and the parent must keep its slew there. The tile's
+flow view has the same limit: without it the top drove one tile input over 410 um from one buffer, 762 ps at
+the pin, which the view neither flagged nor timed, and flat timing missed setup there by 2.9 ps while the
+view passed it (run signoff-2's database).
+
 The flow extracts one parasitic corner, with the kit's one set of extraction rules, and uses it at every
 timing corner. Each tile instance takes ``sdm_tile.spef``.
 

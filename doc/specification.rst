@@ -467,6 +467,10 @@ tracks.
 
 Every tile port is registered at the pin on both sides, so the budget left after the 27 ps uncertainty
 (861.9 ps) is split evenly: 431 ps outside and 431 ps inside the tile, counted from the mean clock arrival.
+The tile's timing views give each input's setup and hold as scalars taken with an ideal edge, so each input
+but the clock carries a slew limit of 100 ps, which the top's repair holds. The placer does not keep the
+feeders' output registers beside their tile: in run signoff-2 those of ``carrier[6]`` sat by the SRAM bank,
+about 410 um west of the tile's pins, and the budget outside the tile then covers that wire.
 
 Top
 ~~~
@@ -495,8 +499,10 @@ latency 205.8 ps at SS, written by the tile's timing view session), so a chain o
 every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
 see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
 After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
-stronger driver, and its far sinks a buffer of their own; sign-off's limit is 60 ps at TT, and routed leaves
-came out slower than their estimate. The egress registers, at the east end of the spine, are reached about
+stronger driver, and its sinks that still miss a buffer for each group of them within 20 um of one another;
+sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. One buffer at the
+centre of all of a leaf's misses had left a far register 96 um from it, at 73.6 ps once routed (run
+signoff-2). The egress registers, at the east end of the spine, are reached about
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
 of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring them to within 15 ps of the
 ingress registers' mean. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops

@@ -28,4 +28,26 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_WORK)/$design.func.undriven.sdc
 set_propagated_clock [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(VIEWS_DIR)/${design}_$corner.lib
+write_timing_model -scene $corner $::env(VIEWS_WORK)/${design}_$corner.lib.model
+
+# The model's setup and hold at each input are scalars, taken with an ideal edge at the pin, so every
+# input but the clocks gets a slew limit of 100 ps, as in the tile's flow view (flow/sdm_tile/abstract.tcl).
+set clocks [lmap port [get_ports -quiet {clk pclk}] {get_name $port}]
+set source [open $::env(VIEWS_WORK)/${design}_$corner.lib.model]
+set target [open $::env(VIEWS_DIR)/${design}_$corner.lib w]
+set pin ""
+set limited 0
+while {[gets $source line] >= 0} {
+  puts $target $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} continue
+  if {$pin ne "" && $pin ni $clocks && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $target "${indent}max_transition : 100;"
+    incr limited
+  }
+}
+close $source
+close $target
+if {$limited < 30} {
+  error "only $limited input pins found in the $corner timing model of $design"
+}
+puts "views: $design $corner, max_transition 100 ps on $limited input pins"
