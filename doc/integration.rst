@@ -80,7 +80,8 @@ BUFx2 driver on the clock moves the mean arrival at the registers from 205.8 ps 
 tile-4's database). The clock insertion delay is inside the arcs. There is no model of the shift mode.
 
 The models give each input's setup and hold as scalars, taken with an ideal edge at the pin, so every input
-but the clocks carries a ``max_transition`` of 100 ps, and the parent must keep its slew there. The tile's
+but the clocks carries a ``max_transition`` of 100 ps (views built after release 1.1; the release's views
+have no input slew limit, and the parent should hold 100 ps there too), and the parent must keep its slew there. The tile's
 flow view has the same limit: without it the top drove one tile input over 410 um from one buffer, 762 ps at
 the pin, which the view neither flagged nor timed, and flat timing missed setup there by 2.9 ps while the
 view passed it (run signoff-2's database).

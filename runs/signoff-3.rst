@@ -96,7 +96,7 @@ Both causes are changed on the branch below.
 Tile views with an input slew limit (not yet signed off)
 -------------------------------------------------------
 
-Commits 6878882 and 51de4ee (on top of c2d225f):
+Commits 5269042 and 0c9fa99 (after release 1.1; first made on a branch from c2d225f, where the run below used them):
 
 - ``flow/sdm_tile/abstract.tcl`` gives every input of the tile's flow views but ``clk`` a ``max_transition``
   of 100 ps (44 pins, the supply pins included), so that the top's repair buffers long wires into the tiles;
