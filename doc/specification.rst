@@ -494,7 +494,11 @@ macro grid.
 The clock enters at the west end of the spine. A driver at the spine's centre feeds one driver for each half
 of the spine, and these feed one buffer per stop: one west of the tiles, one per column and one at the
 modulator. Each stop drives its column's two tile clock pins directly and a tap for the registers nearby,
-under which the tree builder grows the register tree. The tile's registers sit behind its own tree (mean
+under which the tree builder grows the register tree. Sinks go to the stop nearest their clock pin. Sorted by
+instance origin, the first column's tiles (origin at the column's west edge, pin at its centre) went to the
+stop in the bank gap, 62 um from their pins, and arrived late with 160 ps of slew at SS (run signoff-3), which
+cost 6 ps of flat FF hold at a scan input into ``carrier[0]`` on the branch build of the tile-view slew
+limit. The tile's registers sit behind its own tree (mean
 latency 205.8 ps at SS, written by the tile's timing view session), so a chain of BUFx12f stages ahead of
 every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
 see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.

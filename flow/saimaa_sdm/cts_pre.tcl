@@ -53,6 +53,20 @@ proc nearest_stop {x stops} {
   return $best
 }
 
+# A sink is sorted by its pin, not by its instance's origin: by the origin, the first column's tiles
+# (origin at the column's west edge, clock pin at its centre) went to the stop in the bank gap, 62 um
+# west of their pins, and their clock pins saw 160 ps of slew at the slow corner and arrived about
+# 40 ps after the other columns' (run signoff-3 and the database of the tile-view slew limit).
+proc sink_x {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {$x / double($dbu)}]
+}
+
 set root [odb::dbInst_create $block $trunk_master clock_root]
 place_buffer $root [lindex $stops 0] [expr {$geometry::spine_center - 0.54}]
 set root_net [odb::dbNet_create $block clknet_root]
@@ -102,15 +116,21 @@ for {set stop 0} {$stop < [llength $stops]} {incr stop} {
 
   foreach iterm $sinks {
     set inst [$iterm getInst]
-    lassign [$inst getLocation] ix iy
-    if {[nearest_stop [expr {$ix / double($dbu)}] $stops] != $stop} continue
+    if {[nearest_stop [sink_x $iterm] $stops] != $stop} continue
     $iterm disconnect
     if {[[$inst getMaster] getName] eq "sdm_tile"} {
       $iterm connect $trunk_net
+      lappend tile_stops($stop) [$inst getName]
     } else {
       $iterm connect $tap_net
     }
   }
+}
+
+for {set stop 0} {$stop < [llength $stops]} {incr stop} {
+  set names [expr {[info exists tile_stops($stop)] ? $tile_stops($stop) : {}}]
+  utl::report [format "clock stop %d at x %.2f: tile clock pins %s" $stop [lindex $stops $stop] \
+    [expr {[llength $names] ? [join $names " "] : "none"}]]
 }
 
 # The tree builder then works only on the listed nets: the taps, the gated clocks below the clock gates and
