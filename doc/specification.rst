@@ -499,9 +499,12 @@ instance origin, the first column's tiles (origin at the column's west edge, pin
 stop in the bank gap, 62 um from their pins, and arrived late with 160 ps of slew at SS (run signoff-3), which
 cost 6 ps of flat FF hold at a scan input into ``carrier[0]`` on the branch build of the tile-view slew
 limit. The tile's registers sit behind its own tree (mean
-latency 205.8 ps at SS, written by the tile's timing view session), so a chain of BUFx12f stages ahead of
-every tap holds the top's registers back by the same amount, and the feed and sum paths across the tile edge
-see little skew. The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
+latency 205.8 ps at SS, written by the tile's timing view session). After the tree, chains of BUFx12f stages
+(about 16.5 ps each at SS, on estimated wires) first hold each stop's driver back to the latest stop, and
+then hold each tap back until the mean arrival of the registers below it meets the tiles' registers' mean
+arrival. One chain of equal length ahead of every tap, as before, had left the stops 326 to 358 ps and the
+taps' register groups 461 to 595 ps against about 560 ps for the tiles' registers, and the path from a column
+sum to the sum tree lost 72 ps to skew (flat SS setup -10.1 ps, branch build of the tile-view slew limit). The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
 After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
 stronger driver, and its sinks that still miss a buffer for each group of them within 20 um of one another;
 sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. One buffer at the

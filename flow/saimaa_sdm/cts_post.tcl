@@ -54,48 +54,90 @@ foreach pin $::sram_clock_pins {
 }
 utl::report "sram clock pins on the register tree: [llength $::sram_clock_pins]"
 
-# tile clock balance
-# The tiles hang on the trunk, and their registers sit behind the tile's own tree, whose mean
-# latency TILE_CLOCK_LATENCY_PS comes from the tile's timing view session. The registers here are
-# held back by a buffer chain ahead of each tap until they arrive with the tile's registers, so
-# that the feed and sum paths across the tile edge see no skew. A BUFx12f stage driving the next
-# one takes about 16.5 ps at the slow corner.
-proc tile_lead {} {
-  set registers [mean_clock_arrival clk slow]
-  set total 0.0
-  set count 0
+# clock balance
+# The tiles hang on the trunk, and their registers sit behind the tile's own tree, whose mean latency
+# TILE_CLOCK_LATENCY_PS comes from the tile's timing view session. A BUFx12f stage driving the next one
+# takes about 16.5 ps at the slow corner.
+#
+# One chain of equal length ahead of every tap left the groups of registers far apart: the repeaters
+# that the tree builder put on the two halves of the spine differ, so the stops' drivers arrived 326 to
+# 358 ps, and the taps' subtrees differ in depth, so the taps' registers arrived at means of 461 ps (the
+# sum tree's) to 595 ps (the 1,812 registers by the SRAM bank), against about 560 ps for the tiles'
+# registers (CTS database of the build of the tile-view slew limit). The path from a column sum to the
+# sum tree then lost 72 ps to skew, and flat timing missed setup there by 10.1 ps. So each stop's driver
+# is first held back to the latest stop, and each tap's registers are then brought to the tiles' mean by
+# a chain of its own.
+set ::stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set stage_delay 16.5
+
+proc slow_arrival {name} {
+  set pin [get_pins $name]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+  return [sta::time_sta_ui $arrival]
+}
+
+proc clock_instances {pattern} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "sdm_tile"} continue
-    set pin [get_pins [$inst getName]/clk]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    set total [expr {$total + [sta::time_sta_ui $arrival]}]
-    incr count
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
   }
-  return [expr {$registers - $total / $count}]
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SAIMAA_SDM_SDC)
-set lead [tile_lead]
-set stages [expr {max(0, round(($::env(TILE_CLOCK_LATENCY_PS) - $lead) / 16.5))}]
-utl::report [format "tile clock lead %.1f ps before balancing, tile latency %s ps: %d stages a tap" \
-  $lead $::env(TILE_CLOCK_LATENCY_PS) $stages]
-
-set stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set taps {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_tap_\d+$} [$inst getName]]} {
-    lappend taps $inst
+# register clock pins below a net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found "[$inst getName]/CLK"
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
   }
+  return $found
 }
-foreach inst $taps {
+
+proc mean_slow_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [slow_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc tile_pin_mean {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sdm_tile"} {
+      lappend pins "[$inst getName]/clk"
+    }
+  }
+  return [mean_slow_arrival $pins]
+}
+
+# a chain of stages ahead of an instance's input A, placed on it
+proc hold_back {inst stages} {
+  set block [ord::get_db_block]
   set input [$inst findITerm A]
   set net [$input getNet]
   lassign [$inst getLocation] x y
   $input disconnect
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $stage_master "[$inst getName]_delay_$stage"]
+    set buffer [odb::dbInst_create $block $::stage_master "[$inst getName]_delay_$stage"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -105,11 +147,51 @@ foreach inst $taps {
   }
   $input connect $net
 }
+
+proc refresh_timing {} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SAIMAA_SDM_SDC)
+  sta::worst_slack_cmd max
+}
+
+refresh_timing
+set trunks [clock_instances {^clock_trunk_\d+$}]
+set arrivals [lmap inst $trunks {slow_arrival [$inst getName]/Y}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach inst $trunks arrival $arrivals {
+  set stages [expr {round(($latest - $arrival) / $stage_delay)}]
+  utl::report [format "clock balance: %s at %.1f ps, %d stages" [$inst getName] $arrival $stages]
+  hold_back $inst $stages
+}
 detailed_placement
 
-estimate_parasitics -placement
-read_sdc $::env(SAIMAA_SDM_SDC)
-utl::report [format "tile clock lead %.1f ps after balancing" [tile_lead]]
+refresh_timing
+set target [expr {[tile_pin_mean] + $::env(TILE_CLOCK_LATENCY_PS)}]
+utl::report [format "clock balance: tiles' registers at %.1f ps (pins %.1f, tile latency %s ps)" \
+  $target [tile_pin_mean] $::env(TILE_CLOCK_LATENCY_PS)]
+set taps [clock_instances {^clock_tap_\d+$}]
+set groups {}
+foreach inst $taps {
+  set pins [registers_below [[$inst findITerm Y] getNet]]
+  if {![llength $pins]} {
+    utl::error FLW 912 "no register below [$inst getName]"
+  }
+  set mean [mean_slow_arrival $pins]
+  set stages [expr {max(0, round(($target - $mean) / $stage_delay))}]
+  utl::report [format "clock balance: %s, %d registers at %.1f ps, %d stages" [$inst getName] [llength $pins] \
+    $mean $stages]
+  hold_back $inst $stages
+  lappend groups $inst $pins
+}
+detailed_placement
+
+refresh_timing
+utl::report [format "clock balance after: tiles' registers at %.1f ps" \
+  [expr {[tile_pin_mean] + $::env(TILE_CLOCK_LATENCY_PS)}]]
+foreach {inst pins} $groups {
+  utl::report [format "clock balance after: %s at %.1f ps" [$inst getName] [mean_slow_arrival $pins]]
+}
 
 # Clock pins and port registers, on estimated wires: clock-pin slew held to 45 ps at the slow corner
 # (sign-off's limit is 60 ps at the typical corner; routed leaves came out up to 40 ps slower than their
