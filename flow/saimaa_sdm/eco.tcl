@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 fix_clock_slew $::env(ECO_CLOCK_SLEW) eco
 balance_egress eco
 
+# port registers to the clock's mean, with names of this pass's own
+regexp {pass(\d+)} [file tail $::env(ECO_OUT)] -> pass_number
+source [file join [file dirname [info script]] eco_ports.tcl]
+balance_ports eco_pass$pass_number 15
+
 # data paths
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
