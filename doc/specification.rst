@@ -512,7 +512,10 @@ centre of all of a leaf's misses had left a far register 96 um from it, at 73.6 
 signoff-2). The egress registers, at the east end of the spine, are reached about
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
 of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring them to within 15 ps of the
-ingress registers' mean. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
+ingress registers' mean. With the taps balanced, all the port registers came out about 50 ps before the clk
+mean (sign-off's port skew 51.8 ps against 44.4, run signoff-4), so each ECO pass also gives every port
+flip-flop more than 15 ps before the mean BUFx2 stages ahead of its clock pin, at most four registers a
+buffer. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
 the router's patches from the database in memory). Where the flow's extracted slack is under 5 ps or a clock
 pin misses its slew limit, a pass works against the extracted parasitics: it repeats both clock fixes,
 repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a

@@ -162,6 +162,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 35,969 routed
      - 4,951 (own cells)
+   * - signoff-4
+     - ``sdm_tile``
+     - 128
+     - GDS, sign-off: SIGNOFF PASS (same figures as signoff-3)
+     - +25.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 39,689 routed
+     - 5,057
+   * - signoff-4
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes; sign-off: SIGNOFF FAIL on port skew (51.8 ps against 44.4), every other check met; flat timing met
+     - +15.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - not counted
+     - 4,954 (own cells)
 
 Records
 -------
@@ -178,6 +200,7 @@ Records
    signoff-1
    signoff-2
    signoff-3
+   signoff-4
    workload
    sine-depth
    mutants

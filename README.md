@@ -16,9 +16,9 @@ spine, and the modulator at the east end.
 ## Status
 
 Release 1.1 is commit b733cb1 (tag `v1.1`): `signoff run --release` gave SIGNOFF PASS on both levels at
-that commit. The project's own flat timing misses setup by 3.1 ps on one feed path into a tile, which is
-listed in `signoff/pending` and under Open below; sign-off, which times the tile by its Liberty view, passes
-that path. Release 1.0 (commit 1f79323, tag `v1.0`) was not signed off.
+that commit. At that release the project's own flat timing missed setup by 3.1 ps on one feed path into a
+tile (run signoff-3), which sign-off, timing the tile by its Liberty view, passed; run signoff-4 closes it
+(below), but its top misses one sign-off item, so no release comes from it. Release 1.0 (commit 1f79323, tag `v1.0`) was not signed off.
 
 Run signoff-3 (`runs/signoff-3.rst`) was one `make signoff` at commit c2d225f, every flow stage at 8 threads,
 on a new machine from an empty build folder. Against run signoff-2 the only change was the ECO stage: two
@@ -30,13 +30,21 @@ of those misses still in place, and sign-off fails a pending row that nothing fa
 removed the two rows and changed nothing else. The `--release` runs at b733cb1 on the same databases
 gave SIGNOFF PASS on both levels (top 30 checks, tile 28 checks). `make signoff` as a whole
 therefore exited FAIL at c2d225f (top record run and own checks); no single `make signoff` has yet passed
-end to end. Figures are in `runs/signoff.csv`. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
+end to end. `runs/signoff.csv` holds run signoff-4's figures (commit 75ab421); signoff-3's are in its record. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
 c2d225f and in 1016 s on one of 87b50cb. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.1`, make `build/` a
 link to an empty folder outside the checkout, and run `make signoff`; its flow stages are those of c2d225f,
 and it has not been run as one command at v1.1.
 
-The commits after the release change the tile's timing views and the clock-tree hook, at the cause of the
-flat-timing miss (below and in `runs/signoff-3.rst`); their `make signoff` has not been completed.
+Run signoff-4 (`runs/signoff-4.rst`) was one `make signoff` from an empty build folder, started at 522b632;
+the two clock-tree commits 64dfb8e and 75ab421 landed before the top's flow began and touch no tile stage, so
+every stage ran with the inputs of 75ab421. The tile gave SIGNOFF PASS (27 checks). The project's own checks
+all passed, flat timing included (SS func setup +15.9 ps, FF hold +8.3 ps): the sinks of the clock trunk are
+now sorted by their pins, and each stop and each tap is balanced on its own. The top's sign-off failed one
+item, port skew at SS (51.8 ps against 44.4): with the taps balanced, the port registers came out about
+50 ps before the clock's mean. Commit 10669a3 adds a step to the ECO stage that brings them to the mean;
+its `make signoff` was started at 14:22 UTC on run signoff-4's routed database (only the ECO stage and what
+follows run again) and had not finished when these figures were committed. The figures of run signoff-4
+below are from commit 75ab421; release 1.1's are from b733cb1 and c2d225f.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -45,13 +53,13 @@ flat-timing miss (below and in `runs/signoff-3.rst`); their `make signoff` has n
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
 | Mutants caught | the limits' bars | tile passed; top 96.7%, control 100% (one survivor, see Open) | run signoff-3 |
 | Coverage, lines and branches | at least 90% | tile passed; top 99.8% and 99.3% | run signoff-3 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS | run signoff-3, commits c2d225f and b733cb1 |
-| Top sign-off | SIGNOFF PASS | `--release` SIGNOFF PASS; the record run met every check and failed on two stale pending rows | run signoff-3, commits b733cb1 (release) and c2d225f |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS | runs signoff-3 (c2d225f, release b733cb1) and signoff-4 (75ab421) |
+| Top sign-off | SIGNOFF PASS | release 1.1: `--release` SIGNOFF PASS (b733cb1). Run signoff-4 (75ab421): SIGNOFF FAIL on port skew, 51.8 ps against 44.4 (open), every other check met | runs signoff-3 and signoff-4 |
 | Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run signoff-3 |
-| Top setup and hold, SS and FF, both modes | at least 0 | setup +18.9 ps (SS), hold +12.0 ps (FF) | run signoff-3 |
-| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup -3.1 ps on 1 endpoint (miss, open), hold +24.8 ps; FF func hold +1.0 ps; SS and FF shift met; 24,915 of 24,915 registers clocked | `scripts/flat_timing.sh`, run signoff-3 |
-| Modulator loop paths, no exception (own script) | met | worst +53.5 ps of 385 endpoints | `scripts/loop_paths.tcl`, run signoff-3 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.57% | run signoff-3 |
+| Top setup and hold, SS and FF, both modes | at least 0 | setup +18.9 ps (SS), hold +12.0 ps (FF); run signoff-4: +15.4 ps and +8.5 ps | runs signoff-3 and signoff-4 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | run signoff-4: SS func setup +15.9 ps, hold +25.1 ps; FF func hold +8.3 ps; SS and FF shift met; 24,915 of 24,915 registers clocked. Release 1.1 (run signoff-3): SS func setup -3.1 ps on 1 endpoint | `scripts/flat_timing.sh`, runs signoff-4 and signoff-3 |
+| Modulator loop paths, no exception (own script) | met | worst +53.5 ps of 385 endpoints (signoff-3); +51.2 ps (signoff-4) | `scripts/loop_paths.tcl`, runs signoff-3 and signoff-4 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.57% (signoff-4: 1.38%, 1.58%) | runs signoff-3 and signoff-4 |
 | DRC, LVS, antennas | clean | both levels clean (DRC on sampled windows, 227 of 1,134 in the top; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-3 |
 | Tile outline | 3:2 at 56%, at most 9,604 um² | 120.096 x 79.968 um (9,603.8 um²) | run signoff-3 |
 | Top die | derived from the tile, at most 110,734 um² | 624.240 x 177.390 um (110,734 um²) | run signoff-3 |
@@ -70,27 +78,21 @@ cut.
 
 ## Open
 
-- Flat timing: SS func setup -3.1 ps on `carrier[6].feeder/feed_data[12]` to `carrier[6].tile/feed_data_q[12]`
-  (run signoff-3). The feeder's register sits by the SRAM bank, 410 um from the tile's pin, and one BUFx3
-  drives the whole wire (762 ps of slew at the tile's input buffer). The tile's Liberty view gives setup and
-  hold as scalars with an ideal edge and no slew limit, so neither the top's repair nor sign-off saw it.
-  Commits after the release give the view's inputs a 100 ps limit; in a build of the top with it the
-  estimate at those pins fell to 21 to 30 ps, and flat timing on its routed database no longer shows that
-  path among the worst. That build is not closed: its routed top misses setup by 8.9 ps in the flow's
-  extraction, its ECO pass stopped twice on DRT-1231 and was then killed out of memory, and flat timing there
-  misses SS setup by 10.1 ps on the sum tree and FF hold by 6.0 ps on a scan input into a tile. FF func hold
-  in the release's flat timing is +1.0 ps, inside the tiles' own registers (the tile holds +7.1 ps alone).
-- The clock-tree hook buffered all of a leaf's slew misses at their centre, leaving one sink 96 um away
-  (the clock pin that signoff-2 missed). The ECO closed it; the hook itself is changed after the release.
-- The ECO stage's first incremental route of a pass stops with DRT-1231 on register pins whose nets it did
-  not touch; a retry in a new session with those nets unrouted routed clean each time. Each pass costs 35
-  to 65 minutes. The cause of the 431 spacing violations (clock nets against the M1 and M2 rails) that each
-  incremental route starts with was not found.
-- The top's clock trunk into the west tiles (`clknet_trunk_0`) routed 92.6 um on M2 although the clock
-  layers are M4 to M7, and the two tile clock pins there see 160 ps of slew at SS (routed database of run
-  signoff-3, flow extraction). Sign-off's clock-slew check is on register pins and passes; the tile's root
-  buffer takes that slew. Not changed.
-- Margin: top setup +18.9 ps and hold +12.0 ps at sign-off; the tile +25.0 ps and +7.1 ps.
+- Top sign-off's port skew: 51.8 ps against 44.4 ps at SS in run signoff-4 (75ab421), the ingress and egress
+  registers about 50 ps before the clk mean once the taps were balanced. The ECO step of commit 10669a3 brings
+  them to within 15 ps of the mean (543.9 to 562.5 ps against 559.3 ps in its first pass, on estimated
+  wires); its `make signoff` was not complete when this README was written. `signoff/pending` holds no row.
+- Release 1.1's flat-timing miss (SS setup -3.1 ps, run signoff-3) is closed in run signoff-4 by the tile
+  views' slew limit and the clock-tree changes; no release has been made from those commits.
+- The sum tree's first adder sits between the column sums and its register (run signoff-4: adder at
+  x = 302 um, register at 507 um), so one cycle carries two long wires; the flow's routed setup was -2.5 ps
+  before the ECO, which buffered it to +15.4 ps. Scan flip-flops cannot be upsized by repair, since SDF* is
+  kept from synthesis by the don't-use list (a column-sum SDFHx1 drove 12 fF at 160 ps of slew in the branch
+  build). Not changed.
+- The ECO stage's first incremental route of a pass stopped with DRT-1231 on untouched register pins in runs
+  signoff-2 and signoff-3, and routed clean on a retry; both passes of run signoff-4 routed clean at once.
+  The cause was not found.
+- Margin: top setup +15.4 ps and hold +8.5 ps at sign-off in run signoff-4; the tile +25.0 ps and +7.1 ps.
 - One top mutant (`status_crossing.take` inverted) and three tile mutants survive; `doc/verification.rst`
   (Known gaps) gives why no test at the ports can see them.
 - The clock-slew fix in the clock-tree hook counts the same pins after acting as before (85 in run
