@@ -31,7 +31,7 @@ removed the two rows and changed nothing else. The `--release` runs at b733cb1 o
 gave SIGNOFF PASS on both levels (top 30 checks, tile 28 checks). `make signoff` as a whole
 therefore exited FAIL at c2d225f (top record run and own checks); no single `make signoff` has yet passed
 end to end. `runs/signoff.csv` holds run signoff-4's figures (commit 75ab421); signoff-3's are in its record. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
-c2d225f and in 1016 s on one of 87b50cb. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.1`, make `build/` a
+c2d225f, in 1016 s on one of 87b50cb and in 1232 s on one of 1d9e7a0. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.1`, make `build/` a
 link to an empty folder outside the checkout, and run `make signoff`; its flow stages are those of c2d225f,
 and it has not been run as one command at v1.1.
 
