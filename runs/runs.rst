@@ -184,6 +184,17 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - not counted
      - 4,954 (own cells)
+   * - signoff-5
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes with the port step; sign-off: SIGNOFF PASS; flat SS setup -0.1 ps
+     - +12.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not counted
+     - 4,964 (own cells)
 
 Records
 -------
@@ -201,6 +212,7 @@ Records
    signoff-2
    signoff-3
    signoff-4
+   signoff-5
    workload
    sine-depth
    mutants

@@ -30,21 +30,24 @@ of those misses still in place, and sign-off fails a pending row that nothing fa
 removed the two rows and changed nothing else. The `--release` runs at b733cb1 on the same databases
 gave SIGNOFF PASS on both levels (top 30 checks, tile 28 checks). `make signoff` as a whole
 therefore exited FAIL at c2d225f (top record run and own checks); no single `make signoff` has yet passed
-end to end. `runs/signoff.csv` holds run signoff-4's figures (commit 75ab421); signoff-3's are in its record. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
+end to end. `runs/signoff.csv` holds run signoff-5's figures (commit 240057a for the top, 10669a3 for the tile); signoff-3's and signoff-4's are in their records. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
 c2d225f, in 1016 s on one of 87b50cb and in 1232 s on one of 1d9e7a0. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.1`, make `build/` a
 link to an empty folder outside the checkout, and run `make signoff`; its flow stages are those of c2d225f,
 and it has not been run as one command at v1.1.
 
 Run signoff-4 (`runs/signoff-4.rst`) was one `make signoff` from an empty build folder, started at 522b632;
 the two clock-tree commits 64dfb8e and 75ab421 landed before the top's flow began and touch no tile stage, so
-every stage ran with the inputs of 75ab421. The tile gave SIGNOFF PASS (27 checks). The project's own checks
-all passed, flat timing included (SS func setup +15.9 ps, FF hold +8.3 ps): the sinks of the clock trunk are
-now sorted by their pins, and each stop and each tap is balanced on its own. The top's sign-off failed one
-item, port skew at SS (51.8 ps against 44.4): with the taps balanced, the port registers came out about
-50 ps before the clock's mean. Commit 10669a3 adds a step to the ECO stage that brings them to the mean;
-its `make signoff` was started at 14:22 UTC on run signoff-4's routed database (only the ECO stage and what
-follows run again) and had not finished when these figures were committed. The figures of run signoff-4
-below are from commit 75ab421; release 1.1's are from b733cb1 and c2d225f.
+every stage ran with the inputs of 75ab421. The tile gave SIGNOFF PASS and every own check passed, flat
+timing included (SS func setup +15.9 ps, FF hold +8.3 ps), but the top's sign-off failed port skew (51.8 ps
+against 44.4): with the taps balanced, the port registers came out about 50 ps before the clock's mean.
+
+Run signoff-5 (`runs/signoff-5.rst`) is `make signoff` at 10669a3, which adds an ECO step that brings the
+port registers to the mean; it reran the ECO stage and what follows on signoff-4's build folder (the earlier
+stages' inputs were unchanged). Both levels gave SIGNOFF PASS with `--record`: the top with setup +12.4 ps,
+hold +6.4 ps and port skew 28.6 ps (29 checks), the tile with 27 checks. The own checks passed except flat
+timing, which misses SS func setup by 0.1 ps on one input path (`in_tag[0]` to `carrier[2].buffer/hold`),
+listed in `signoff/pending` with its likely cause; so `make signoff` still has not passed end to end.
+`signoff run --release` was not run on these databases, and no release comes from them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -53,13 +56,13 @@ below are from commit 75ab421; release 1.1's are from b733cb1 and c2d225f.
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
 | Mutants caught | the limits' bars | tile passed; top 96.7%, control 100% (one survivor, see Open) | run signoff-3 |
 | Coverage, lines and branches | at least 90% | tile passed; top 99.8% and 99.3% | run signoff-3 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS | runs signoff-3 (c2d225f, release b733cb1) and signoff-4 (75ab421) |
-| Top sign-off | SIGNOFF PASS | release 1.1: `--release` SIGNOFF PASS (b733cb1). Run signoff-4 (75ab421): SIGNOFF FAIL on port skew, 51.8 ps against 44.4 (open), every other check met | runs signoff-3 and signoff-4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS at release 1.1 | runs signoff-5 (10669a3), signoff-4 (75ab421), signoff-3 (c2d225f, release b733cb1) |
+| Top sign-off | SIGNOFF PASS | run signoff-5: SIGNOFF PASS, 29 checks, port skew 28.6 ps (commit 240057a, flow inputs of 10669a3); release 1.1: `--release` SIGNOFF PASS (b733cb1) | runs signoff-5 and signoff-3 |
 | Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run signoff-3 |
-| Top setup and hold, SS and FF, both modes | at least 0 | setup +18.9 ps (SS), hold +12.0 ps (FF); run signoff-4: +15.4 ps and +8.5 ps | runs signoff-3 and signoff-4 |
-| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | run signoff-4: SS func setup +15.9 ps, hold +25.1 ps; FF func hold +8.3 ps; SS and FF shift met; 24,915 of 24,915 registers clocked. Release 1.1 (run signoff-3): SS func setup -3.1 ps on 1 endpoint | `scripts/flat_timing.sh`, runs signoff-4 and signoff-3 |
+| Top setup and hold, SS and FF, both modes | at least 0 | run signoff-5: setup +12.4 ps (SS), hold +6.4 ps (FF); release 1.1: +18.9 ps and +12.0 ps | runs signoff-5 and signoff-3 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | run signoff-5: SS func setup -0.1 ps on 1 input path (miss, listed), hold +25.1 ps; FF func hold +8.3 ps; shift met. Run signoff-4: all met (SS setup +15.9 ps). Release 1.1: SS setup -3.1 ps | `scripts/flat_timing.sh`, runs signoff-5, signoff-4, signoff-3 |
 | Modulator loop paths, no exception (own script) | met | worst +53.5 ps of 385 endpoints (signoff-3); +51.2 ps (signoff-4) | `scripts/loop_paths.tcl`, runs signoff-3 and signoff-4 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.57% (signoff-4: 1.38%, 1.58%) | runs signoff-3 and signoff-4 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.58% (signoff-5) | runs signoff-5 and signoff-3 |
 | DRC, LVS, antennas | clean | both levels clean (DRC on sampled windows, 227 of 1,134 in the top; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-3 |
 | Tile outline | 3:2 at 56%, at most 9,604 um² | 120.096 x 79.968 um (9,603.8 um²) | run signoff-3 |
 | Top die | derived from the tile, at most 110,734 um² | 624.240 x 177.390 um (110,734 um²) | run signoff-3 |
@@ -78,10 +81,13 @@ cut.
 
 ## Open
 
-- Top sign-off's port skew: 51.8 ps against 44.4 ps at SS in run signoff-4 (75ab421), the ingress and egress
-  registers about 50 ps before the clk mean once the taps were balanced. The ECO step of commit 10669a3 brings
-  them to within 15 ps of the mean (543.9 to 562.5 ps against 559.3 ps in its first pass, on estimated
-  wires); its `make signoff` was not complete when this README was written. `signoff/pending` holds no row.
+- Flat timing, run signoff-5: SS func setup -0.1 ps on `in_tag[0]` to `carrier[2].buffer/hold` (listed in
+  `signoff/pending`). Likely cause, not confirmed: flat timing's clk mean, from which the input budgets
+  count, includes the tiles' registers, which the top's sign-off leaves out, and the ECO's port step aims at
+  sign-off's mean. Run signoff-4, without that step, met flat timing but failed sign-off's port skew
+  (51.8 ps against 44.4).
+- Top hold at sign-off is +6.4 ps and setup +12.4 ps in run signoff-5: the port step's clock stages cost
+  setup on the ingress registers' paths (ECO pass 1 at +4.3 ps, pass 2 at +5.2 ps in the flow's extraction).
 - Release 1.1's flat-timing miss (SS setup -3.1 ps, run signoff-3) is closed in run signoff-4 by the tile
   views' slew limit and the clock-tree changes; no release has been made from those commits.
 - The sum tree's first adder sits between the column sums and its register (run signoff-4: adder at
@@ -92,7 +98,7 @@ cut.
 - The ECO stage's first incremental route of a pass stopped with DRT-1231 on untouched register pins in runs
   signoff-2 and signoff-3, and routed clean on a retry; both passes of run signoff-4 routed clean at once.
   The cause was not found.
-- Margin: top setup +15.4 ps and hold +8.5 ps at sign-off in run signoff-4; the tile +25.0 ps and +7.1 ps.
+- Margin: top setup +12.4 ps and hold +6.4 ps at sign-off in run signoff-5; the tile +25.0 ps and +7.1 ps.
 - One top mutant (`status_crossing.take` inverted) and three tile mutants survive; `doc/verification.rst`
   (Known gaps) gives why no test at the ports can see them.
 - The clock-slew fix in the clock-tree hook counts the same pins after acting as before (85 in run
