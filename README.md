@@ -17,8 +17,9 @@ spine, and the modulator at the east end.
 
 Release 1.1 is commit b733cb1 (tag `v1.1`): `signoff run --release` gave SIGNOFF PASS on both levels at
 that commit. At that release the project's own flat timing missed setup by 3.1 ps on one feed path into a
-tile (run signoff-3), which sign-off, timing the tile by its Liberty view, passed; run signoff-4 closes it
-(below), but its top misses one sign-off item, so no release comes from it. Release 1.0 (commit 1f79323, tag `v1.0`) was not signed off.
+tile (run signoff-3), which sign-off, timing the tile by its Liberty view, passed; run signoff-4 closed it
+(below) but missed sign-off's port skew, and run signoff-5 passes sign-off on both levels but misses flat
+timing by 0.1 ps on an input path, so no release comes from either. Release 1.0 (commit 1f79323, tag `v1.0`) was not signed off.
 
 Run signoff-3 (`runs/signoff-3.rst`) was one `make signoff` at commit c2d225f, every flow stage at 8 threads,
 on a new machine from an empty build folder. Against run signoff-2 the only change was the ECO stage: two
