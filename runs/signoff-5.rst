@@ -25,7 +25,8 @@ sign-off run and the views name a later commit than the tile's. Every flow stage
    top signoff --record   SIGNOFF PASS, 29 checks, 38 minutes at -j 8
    own checks             flat timing FAIL (SS func setup -0.1 ps, below); four-state, scan shift, loop
                           paths, SLVT share, floorplan PASS
-   views                  make views, running when this record was written
+   views                  make views, 12 minutes, exit 0; manifest 29 files at 6d863bf (records only after
+                          10669a3); make signoff ended SIGNOFF_ALL FAIL: own-checks
 
 The ECO stage (``build/saimaa_sdm/results/5_4_eco.summary``), both passes routed clean in their first
 session:
