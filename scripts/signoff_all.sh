@@ -3,7 +3,13 @@
 # hand-off views. The tile's sign-off runs beside the top's flow.
 set -u
 cd "$(dirname "$0")/.."
+# With SIGNOFF_RELEASE=1 (make signoff RELEASE=1) each level's run also applies the release bars, so that
+# the record and the release come from one run; nothing may then be open in signoff/pending.
 flags=--record
+if [ "${SIGNOFF_RELEASE:-}" = 1 ]; then
+  flags="--record --release"
+fi
+echo "== sign-off flags: $flags"
 logs=build/logs
 mkdir -p $logs
 failed=()

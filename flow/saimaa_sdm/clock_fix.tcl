@@ -57,6 +57,31 @@ proc sink_groups {pins reach} {
   return $groups
 }
 
+# register clock pins below a net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found "[$inst getName]/CLK"
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc clock_pin {cell} {
   return [get_pins -of_objects $cell -filter "name==CLK"]
 }

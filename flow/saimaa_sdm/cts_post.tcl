@@ -68,6 +68,7 @@ utl::report "sram clock pins on the register tree: [llength $::sram_clock_pins]"
 # is first held back to the latest stop, and each tap's registers are then brought to the tiles' mean by
 # a chain of its own.
 set ::stage_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+source [file join [file dirname [info script]] clock_fix.tcl]
 set stage_delay 16.5
 
 proc slow_arrival {name} {
@@ -84,31 +85,6 @@ proc clock_instances {pattern} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-# register clock pins below a net, through buffers, inverters and clock gates
-proc registers_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend found "[$inst getName]/CLK"
-      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
 }
 
 proc mean_slow_arrival {pins} {
@@ -196,7 +172,6 @@ foreach {inst pins} $groups {
 # Clock pins and port registers, on estimated wires: clock-pin slew held to 45 ps at the slow corner
 # (sign-off's limit is 60 ps at the typical corner; routed leaves came out up to 40 ps slower than their
 # estimate in run top-3), and the egress registers' clock brought to the ingress registers' mean.
-source [file join [file dirname [info script]] clock_fix.tcl]
 fix_clock_slew 45 cts 1
 balance_egress cts 1
 detailed_placement

@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
 fix_clock_slew $::env(ECO_CLOCK_SLEW) eco
 balance_egress eco
 
-# port registers to the clock's mean, with names of this pass's own
+# taps to the tiles' registers and port registers to the clock's mean, with names of this pass's own
 regexp {pass(\d+)} [file tail $::env(ECO_OUT)] -> pass_number
 source [file join [file dirname [info script]] eco_ports.tcl]
+balance_taps eco_pass$pass_number
 balance_ports eco_pass$pass_number 15
 
 # data paths

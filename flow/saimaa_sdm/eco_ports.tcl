@@ -1,4 +1,5 @@
-# Sourced by eco.tcl after the clock fixes of clock_fix.tcl.
+# Sourced by eco.tcl after the clock fixes of clock_fix.tcl: the taps to the tiles' registers, then the port
+# registers to the clock's mean.
 # Port registers to the clock's mean. Sign-off holds every register on a clk port path to within 5% of the
 # period (44.4 ps) of the mean register arrival, and the port budgets count from that mean. Once each tap's
 # registers were brought to the tiles' mean after the tree, the ingress registers, in the shallow part of
@@ -11,6 +12,70 @@ proc slow_clock_arrival {pin} {
   set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
   return [sta::time_sta_ui $arrival]
 }
+# Taps to the tiles' registers, on extracted wires. The tree's hook brings each tap's registers to the
+# tiles' mean on estimated wires; routed and extracted, the top's registers came out at a mean of 559.2 ps
+# and the tiles' at 572.5 ps (flat timing at the slow corner, run signoff-5). Flat timing counts the port
+# budgets from the mean of all registers, the tiles' nine in ten of them, and sign-off from the top's own,
+# so an input path that met sign-off by 12.4 ps missed flat timing by 0.1 ps. Each tap whose registers'
+# mean is more than half a stage before the tiles' (each tile's clock pin plus TILE_CLOCK_LATENCY_PS)
+# gets BUFx12f stages ahead of it, one at a time, up to three.
+proc tile_registers_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet */clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sdm_tile"} continue
+    set total [expr {$total + [slow_clock_arrival $pin]}]
+    incr count
+  }
+  if {$count != 8} {
+    utl::error FLW 932 "found $count tile clock pins, expected 8"
+  }
+  return [expr {$total / $count + $::env(TILE_CLOCK_LATENCY_PS)}]
+}
+proc tap_registers_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [slow_clock_arrival [get_pins $pin]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc balance_taps {label} {
+  set stage_delay 16.5
+  sta::worst_slack_cmd max
+  set target [tile_registers_mean]
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_tap_\d+$} [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  if {![llength $taps]} {
+    utl::error FLW 933 "no clock_tap instance found"
+  }
+  utl::report [format "%s: tiles' registers at %.1f ps, %d taps" $label $target [llength $taps]]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps] {
+    set name [$inst getName]
+    set pins [registers_below [[$inst findITerm Y] getNet]]
+    if {![llength $pins]} {
+      utl::error FLW 934 "no register below $name"
+    }
+    set before [tap_registers_mean $pins]
+    set mean $before
+    set stages 0
+    while {$target - $mean > $stage_delay / 2 && $stages < 3} {
+      incr stages
+      set input [get_pins $name/A]
+      set buffer "${label}_${name}_delay_$stages"
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects $input] -load_pins $input \
+        -location [centre_of [list $input]] -buffer_name $buffer -net_name ${buffer}_net
+      sta::worst_slack_cmd max
+      set mean [tap_registers_mean $pins]
+    }
+    utl::report [format "%s: %s, %d registers at %.1f ps, %d stages, now %.1f ps" $label $name \
+      [llength $pins] $before $stages $mean]
+  }
+}
+
 # the clk data ports: in_data, in_tag and in_valid in, in_ready, out_bits and out_valid out (a list of
 # port objects built in a loop crashed get_fanin)
 proc port_register_clock_pins {} {
