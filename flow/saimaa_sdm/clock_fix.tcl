@@ -82,6 +82,43 @@ proc registers_below {net} {
   return $found
 }
 
+# The tiles' registers' mean clock arrival at the slow corner: each tile's clock pin plus the tile's own
+# mean latency for the transition at that pin, from TILE_CLOCK_LATENCY_TABLE (pairs of transition and
+# latency in ps, from the tile's view session), interpolated and held at the table's ends.
+proc tile_clock_latency {slew} {
+  set table $::env(TILE_CLOCK_LATENCY_TABLE)
+  if {[llength $table] < 2 || [llength $table] % 2} {
+    utl::error FLW 935 "TILE_CLOCK_LATENCY_TABLE is not pairs of transition and latency: $table"
+  }
+  lassign $table low_slew low_latency
+  if {$slew <= $low_slew} {
+    return $low_latency
+  }
+  foreach {high_slew high_latency} [lrange $table 2 end] {
+    if {$slew <= $high_slew} {
+      return [expr {$low_latency + ($high_latency - $low_latency) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    }
+    set low_slew $high_slew
+    set low_latency $high_latency
+  }
+  return $low_latency
+}
+proc tile_registers_mean {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sdm_tile"} continue
+    set pin [get_pins "[$inst getName]/clk"]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set total [expr {$total + [sta::time_sta_ui $arrival] + [tile_clock_latency [get_property $pin slew_max]]}]
+    incr count
+  }
+  if {$count != 8} {
+    utl::error FLW 932 "found $count tile clock pins, expected 8"
+  }
+  return [expr {$total / $count}]
+}
+
 proc clock_pin {cell} {
   return [get_pins -of_objects $cell -filter "name==CLK"]
 }

@@ -79,10 +79,10 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 30
 
-# mean clock arrival at the tile's registers at the slow corner, from the tile's view session, or
-# the placeholder's figure
+# mean clock arrival at the tile's registers at the slow corner against the transition at its clock pin,
+# pairs of ps from the tile's view session, or the placeholder's figure
 TILE_LATENCY_FILE = $(TILE_VIEWS)/sdm_tile_clock_latency_slow.txt
-export TILE_CLOCK_LATENCY_PS ?= $(if $(wildcard $(TILE_LATENCY_FILE)),$(shell cat $(TILE_LATENCY_FILE)),220)
+export TILE_CLOCK_LATENCY_TABLE ?= $(if $(wildcard $(TILE_LATENCY_FILE)),$(strip $(shell cat $(TILE_LATENCY_FILE))),0 220)
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -56,8 +56,8 @@ utl::report "sram clock pins on the register tree: [llength $::sram_clock_pins]"
 
 # clock balance
 # The tiles hang on the trunk, and their registers sit behind the tile's own tree, whose mean latency
-# TILE_CLOCK_LATENCY_PS comes from the tile's timing view session. A BUFx12f stage driving the next one
-# takes about 16.5 ps at the slow corner.
+# for the transition at the tile's clock pin comes from the tile's timing view session (tile_registers_mean
+# in clock_fix.tcl). A BUFx12f stage driving the next one takes about 16.5 ps at the slow corner.
 #
 # One chain of equal length ahead of every tap left the groups of registers far apart: the repeaters
 # that the tree builder put on the two halves of the spine differ, so the stops' drivers arrived 326 to
@@ -93,16 +93,6 @@ proc mean_slow_arrival {pins} {
     set total [expr {$total + [slow_arrival $pin]}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-proc tile_pin_mean {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sdm_tile"} {
-      lappend pins "[$inst getName]/clk"
-    }
-  }
-  return [mean_slow_arrival $pins]
 }
 
 # a chain of stages ahead of an instance's input A, placed on it
@@ -143,9 +133,8 @@ foreach inst $trunks arrival $arrivals {
 detailed_placement
 
 refresh_timing
-set target [expr {[tile_pin_mean] + $::env(TILE_CLOCK_LATENCY_PS)}]
-utl::report [format "clock balance: tiles' registers at %.1f ps (pins %.1f, tile latency %s ps)" \
-  $target [tile_pin_mean] $::env(TILE_CLOCK_LATENCY_PS)]
+set target [tile_registers_mean]
+utl::report [format "clock balance: tiles' registers at %.1f ps" $target]
 set taps [clock_instances {^clock_tap_\d+$}]
 set groups {}
 foreach inst $taps {
@@ -163,8 +152,7 @@ foreach inst $taps {
 detailed_placement
 
 refresh_timing
-utl::report [format "clock balance after: tiles' registers at %.1f ps" \
-  [expr {[tile_pin_mean] + $::env(TILE_CLOCK_LATENCY_PS)}]]
+utl::report [format "clock balance after: tiles' registers at %.1f ps" [tile_registers_mean]]
 foreach {inst pins} $groups {
   utl::report [format "clock balance after: %s at %.1f ps" [$inst getName] [mean_slow_arrival $pins]]
 }

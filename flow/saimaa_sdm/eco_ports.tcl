@@ -17,21 +17,8 @@ proc slow_clock_arrival {pin} {
 # and the tiles' at 572.5 ps (flat timing at the slow corner, run signoff-5). Flat timing counts the port
 # budgets from the mean of all registers, the tiles' nine in ten of them, and sign-off from the top's own,
 # so an input path that met sign-off by 12.4 ps missed flat timing by 0.1 ps. Each tap whose registers'
-# mean is more than half a stage before the tiles' (each tile's clock pin plus TILE_CLOCK_LATENCY_PS)
-# gets BUFx12f stages ahead of it, one at a time, up to three.
-proc tile_registers_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -quiet */clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "sdm_tile"} continue
-    set total [expr {$total + [slow_clock_arrival $pin]}]
-    incr count
-  }
-  if {$count != 8} {
-    utl::error FLW 932 "found $count tile clock pins, expected 8"
-  }
-  return [expr {$total / $count + $::env(TILE_CLOCK_LATENCY_PS)}]
-}
+# mean is more than half a stage before the tiles' (tile_registers_mean) gets BUFx12f stages ahead of it,
+# one at a time, up to three.
 proc tap_registers_mean {pins} {
   set total 0.0
   foreach pin $pins {

@@ -44,10 +44,18 @@ if {$limited < 30} {
 }
 utl::report "tile view $corner: max_transition $input_slew ps on $limited input pins"
 
-# mean clock arrival at the registers, which the top balances its own registers against
+# Mean clock arrival at the registers, which the top balances its own registers against, for a range of
+# transitions at the clock pin: one line each of transition and mean arrival, in ps. Measured with an ideal
+# edge alone (205.8 ps at the slow corner), it left the top's registers 13 ps before the tiles' in flat
+# timing (run signoff-5), where the top drives each tile's clock pin with 36 to 56 ps of slew (214.6 ps at
+# 45 ps). The top reads the line for the slew at each tile's pin.
 set latency [open $::env(RESULTS_DIR)/sdm_tile_clock_latency_$corner.txt w]
-puts $latency [format %.1f [mean_clock_arrival clk]]
+foreach transition {0 20 40 60 80} {
+  set_input_transition $transition [get_ports clk]
+  puts $latency [format "%d %.1f" $transition [mean_clock_arrival clk]]
+}
 close $latency
+set_input_transition 0 [get_ports clk]
 
 # The reservation blockages would merge into one M6 obstruction over the whole tile, so they
 # are dropped before the abstract is written. The default bloat also joins the wires beside a
