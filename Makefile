@@ -105,10 +105,9 @@ floorplan-final:
 	TILE_ABSTRACT=1 openroad -exit -no_init scripts/check_floorplan_tile.tcl
 	TOP_ODB=build/saimaa_sdm/results/6_final.odb openroad -exit -no_init scripts/check_floorplan_top.tcl
 
-# every level from a clean checkout to GDS, the command on each level, the own checks and the views;
-# make signoff RELEASE=1 applies the release bars in the same sign-off runs
+# every level from a clean checkout to GDS, the command on each level, the own checks and the views
 signoff:
-	SIGNOFF_RELEASE=$(RELEASE) bash scripts/signoff_all.sh
+	bash scripts/signoff_all.sh
 
 # the release bars on both levels, one after the other (two sign-off runs at once ran out of memory), after
 # make signoff at the same commit

@@ -3,13 +3,8 @@
 # hand-off views. The tile's sign-off runs beside the top's flow.
 set -u
 cd "$(dirname "$0")/.."
-# With SIGNOFF_RELEASE=1 (make signoff RELEASE=1) each level's run also applies the release bars, so that
-# the record and the release come from one run; nothing may then be open in signoff/pending.
+# The release bars need a run of their own (signoff refuses --record with --release): make release.
 flags=--record
-if [ "${SIGNOFF_RELEASE:-}" = 1 ]; then
-  flags="--record --release"
-fi
-echo "== sign-off flags: $flags"
 logs=build/logs
 mkdir -p $logs
 failed=()
