@@ -498,8 +498,13 @@ under which the tree builder grows the register tree. Sinks go to the stop neare
 instance origin, the first column's tiles (origin at the column's west edge, pin at its centre) went to the
 stop in the bank gap, 62 um from their pins, and arrived late with 160 ps of slew at SS (run signoff-3), which
 cost 6 ps of flat FF hold at a scan input into ``carrier[0]`` on the branch build of the tile-view slew
-limit. The tile's registers sit behind its own tree (mean
-latency 205.8 ps at SS, written by the tile's timing view session). After the tree, chains of BUFx12f stages
+limit. The tile's registers sit behind its own tree. The tile's timing view session writes their mean
+latency at SS for transitions of 0 to 80 ps at its clock pin (205.8 ps with an ideal edge, and 213.0 to 213.7 ps at
+the 35 to 39 ps of slew that the routed top of run signoff-4 gives the tile pins), and the top takes each tile's pin arrival plus the latency for the slew at
+that pin. With the ideal-edge figure alone, the top's registers came out 13 ps before the tiles' in flat
+timing (559.2 against 572.5 ps, run signoff-5), and flat timing, which counts the port budgets from the mean
+of all registers, missed setup by 0.1 ps on an input path that sign-off, counting from the top's registers
+alone, passed by 12.4 ps. After the tree, chains of BUFx12f stages
 (about 16.5 ps each at SS, on estimated wires) first hold each stop's driver back to the latest stop, and
 then hold each tap back until the mean arrival of the registers below it meets the tiles' registers' mean
 arrival. One chain of equal length ahead of every tap, as before, had left the stops 326 to 358 ps and the
@@ -515,7 +520,9 @@ of the period of its clock's mean: BUFx2 stages ahead of their clock pins bring 
 ingress registers' mean. With the taps balanced, all the port registers came out about 50 ps before the clk
 mean (sign-off's port skew 51.8 ps against 44.4, run signoff-4), so each ECO pass also gives every port
 flip-flop more than 15 ps before the mean BUFx2 stages ahead of its clock pin, at most four registers a
-buffer. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
+buffer. Before that, each ECO pass brings the taps again to the tiles' registers on extracted wires: a tap
+whose registers' mean is more than half a stage (8.25 ps) before the tiles' gets BUFx12f stages ahead of it,
+one at a time, at most three. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
 the router's patches from the database in memory). Where the flow's extracted slack is under 5 ps or a clock
 pin misses its slew limit, a pass works against the extracted parasitics: it repeats both clock fixes,
 repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a
