@@ -10,8 +10,19 @@ The figures below come from run signoff-2, one ``make signoff`` of both levels f
 (``runs/signoff-2.rst``), the database of release 1.0. Its tile database is the same as that of run tile-4,
 built again from the same inputs at the same thread count, so figures measured on that run's database carry
 its name. The top was built again in run signoff-2 with denser M7 straps. Power and IR drop were measured on
-the sustained workload of 12,800 clocks. The top is not signed off: its sign-off misses hold on one input
-by 5.4 ps and slew on one register clock pin (see the README).
+the sustained workload of 12,800 clocks. The top of run signoff-2 is not signed off: its sign-off misses
+hold on one input by 5.4 ps and slew on one register clock pin.
+
+Release 1.2 comes from run signoff-6 (``runs/signoff-6.rst``, commit 86c194b), which is signed off on both
+levels. Where its figures differ from those below, they are given in this paragraph; the rest of this
+document has not been measured again on it. Its ``make views`` gives the clk mean arrival as 566.0, 442.4
+and 373.4 ps at SS, TT and FF and the pclk mean as 181.9, 133.4 and 106.1 ps; its port registers are within
+14.8 ps of the clk mean at SS. The top's registers there are balanced against the tiles' registers, whose
+mean latency is taken for the slew at each tile's clock pin, so that the mean over the top's registers, from
+which the port budgets count, lies within about 4 ps of the mean over all registers of the macro. Power at
+the workload is 243.3 mW at TT, and the IR drop 1.38% on VDD and 1.58% on VSS in the top, 0.44% and 0.43%
+in the tile. The pin table, outline and grid are those of run signoff-2 (the floorplan and the pin
+placement did not change).
 
 Views
 -----

@@ -195,6 +195,17 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - not counted
      - 4,964 (own cells)
+   * - signoff-6
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes with the tap and port steps; sign-off: SIGNOFF PASS; flat timing met (SS setup +0.6 ps)
+     - +3.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 36,062 final
+     - 4,969 (own cells)
 
 Records
 -------
@@ -213,6 +224,7 @@ Records
    signoff-3
    signoff-4
    signoff-5
+   signoff-6
    workload
    sine-depth
    mutants

@@ -15,64 +15,59 @@ spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.1 is commit b733cb1 (tag `v1.1`): `signoff run --release` gave SIGNOFF PASS on both levels at
-that commit. At that release the project's own flat timing missed setup by 3.1 ps on one feed path into a
-tile (run signoff-3), which sign-off, timing the tile by its Liberty view, passed; run signoff-4 closed it
-(below) but missed sign-off's port skew, and run signoff-5 passes sign-off on both levels but misses flat
-timing by 0.1 ps on an input path, so no release comes from either. Release 1.0 (commit 1f79323, tag `v1.0`) was not signed off.
+Release 1.2 is commit 86c194b (tag `v1.2`), from run signoff-6 (`runs/signoff-6.rst`): one `make signoff`
+at 86c194b ended `SIGNOFF_ALL PASS`. Both levels gave SIGNOFF PASS with `--record` (tile 27 checks, top 29
+checks), every own check passed on the final netlists (flat timing met at SS and FF in both modes, scan
+shift, four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
+`signoff run --release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks, top 30). The figures in the table below
+are those of run signoff-6 unless a row names another run; `runs/signoff.csv` holds them.
 
-Run signoff-3 (`runs/signoff-3.rst`) was one `make signoff` at commit c2d225f, every flow stage at 8 threads,
-on a new machine from an empty build folder. Against run signoff-2 the only change was the ECO stage: two
-passes at a goal of 5 ps. Pass 1 repaired the hold endpoint and the clock pin that signoff-2 missed; pass 2
-repaired the hold that pass 1's new clock buffer had cost. The tile's `signoff run --record` gave SIGNOFF PASS
-(27 checks). The top's gave setup +18.9 ps, hold +12.0 ps, the worst register clock pin 46.48 ps against
-60 ps, and every other check met, but it ended SIGNOFF FAIL: it was run with the two `signoff/pending` rows
-of those misses still in place, and sign-off fails a pending row that nothing fails under. Commit b733cb1
-removed the two rows and changed nothing else. The `--release` runs at b733cb1 on the same databases
-gave SIGNOFF PASS on both levels (top 30 checks, tile 28 checks). `make signoff` as a whole
-therefore exited FAIL at c2d225f (top record run and own checks); no single `make signoff` has yet passed
-end to end. `runs/signoff.csv` holds run signoff-5's figures (commit 240057a for the top, 10669a3 for the tile); signoff-3's and signoff-4's are in their records. CI (`bash .ci/run`) passed in 1173 s on a clean clone of
-c2d225f, in 1016 s on one of 87b50cb and in 1232 s on one of 1d9e7a0. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.1`, make `build/` a
-link to an empty folder outside the checkout, and run `make signoff`; its flow stages are those of c2d225f,
-and it has not been run as one command at v1.1.
+How run signoff-6 was made: the build folder was emptied and `make signoff` started at 4f4baaa. That
+invocation passed `--record --release` together, which signoff refuses, so it was stopped; commit 86c194b
+changed only those flags, and `make signoff` at 86c194b kept the stages that the first invocation had made
+from the empty folder (the tile's flow and the top's up to the clock tree; their inputs' content is the same
+at both commits) and ran the rest. Its top sign-off was killed once for memory by a flat-timing session
+started by hand beside it, and `make signoff` was started again at 86c194b; that invocation kept every flow
+stage and passed end to end. Every flow stage runs at 8 threads (`NUM_CORES` in each level's
+configuration).
 
-Run signoff-4 (`runs/signoff-4.rst`) was one `make signoff` from an empty build folder, started at 522b632;
-the two clock-tree commits 64dfb8e and 75ab421 landed before the top's flow began and touch no tile stage, so
-every stage ran with the inputs of 75ab421. The tile gave SIGNOFF PASS and every own check passed, flat
-timing included (SS func setup +15.9 ps, FF hold +8.3 ps), but the top's sign-off failed port skew (51.8 ps
-against 44.4): with the taps balanced, the port registers came out about 50 ps before the clock's mean.
+Against run signoff-5, which missed flat timing by 0.1 ps on an input path, two things changed: the tile's
+clock latency is taken for the slew at each tile's clock pin (205.8 ps with an ideal edge, about 213.5 ps at
+the routed top's 35 to 39 ps), and each ECO pass brings the top's taps to the tiles' registers on extracted
+wires. The top's registers then ended 3.7 ps before the tiles' (13.3 ps in run signoff-5), and flat timing
+and sign-off agree on the input paths to within 3.1 ps (12.5 ps before). Earlier releases: 1.1 (b733cb1,
+tag `v1.1`, signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and
+1.0 (1f79323, tag `v1.0`, not signed off).
 
-Run signoff-5 (`runs/signoff-5.rst`) is `make signoff` at 10669a3, which adds an ECO step that brings the
-port registers to the mean; it reran the ECO stage and what follows on signoff-4's build folder (the earlier
-stages' inputs were unchanged). Both levels gave SIGNOFF PASS with `--record`: the top with setup +12.4 ps,
-hold +6.4 ps and port skew 28.6 ps (29 checks), the tile with 27 checks. The own checks passed except flat
-timing, which misses SS func setup by 0.1 ps on one input path (`in_tag[0]` to `carrier[2].buffer/hold`),
-listed in `signoff/pending` with its likely cause; so `make signoff` still has not passed end to end.
-`signoff run --release` was not run on these databases, and no release comes from them.
+CI (`bash .ci/run`) passed in 1232 s on a clean clone of 1d9e7a0 and was not run by hand on 86c194b, whose changes since are flow hooks, the tile's view script and the sign-off driver's flags; the CI of the landed commit is the check. The RTL is frozen at commit
+fa1fb35. To rebuild the release, check out `v1.2`, make `build/` a link to an empty folder outside the
+checkout, and run `make signoff`, then `make release`; about 4 hours 15 minutes on this machine (15 cores,
+48 GB), the tile's sign-off beside the top's flow and nothing else beside the top's sign-off, which needs
+about 34 GB.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Egress throughput | 4 bits every clock | 4.000 bits per clock, 12,800 clocks, 51,200 bits compared, 0 mismatches | bench run `workload` (`runs/workload.rst`), run signoff-3 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-3 |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-6 |
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
-| Mutants caught | the limits' bars | tile passed; top 96.7%, control 100% (one survivor, see Open) | run signoff-3 |
-| Coverage, lines and branches | at least 90% | tile passed; top 99.8% and 99.3% | run signoff-3 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS at release 1.1 | runs signoff-5 (10669a3), signoff-4 (75ab421), signoff-3 (c2d225f, release b733cb1) |
-| Top sign-off | SIGNOFF PASS | run signoff-5: SIGNOFF PASS, 29 checks, port skew 28.6 ps (commit 240057a, flow inputs of 10669a3); release 1.1: `--release` SIGNOFF PASS (b733cb1) | runs signoff-5 and signoff-3 |
-| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run signoff-3 |
-| Top setup and hold, SS and FF, both modes | at least 0 | run signoff-5: setup +12.4 ps (SS), hold +6.4 ps (FF); release 1.1: +18.9 ps and +12.0 ps | runs signoff-5 and signoff-3 |
-| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | run signoff-5: SS func setup -0.1 ps on 1 input path (miss, listed), hold +25.1 ps; FF func hold +8.3 ps; shift met. Run signoff-4: all met (SS setup +15.9 ps). Release 1.1: SS setup -3.1 ps | `scripts/flat_timing.sh`, runs signoff-5, signoff-4, signoff-3 |
-| Modulator loop paths, no exception (own script) | met | worst +53.5 ps of 385 endpoints (signoff-3); +51.2 ps (signoff-4) | `scripts/loop_paths.tcl`, runs signoff-3 and signoff-4 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.58% (signoff-5) | runs signoff-5 and signoff-3 |
-| DRC, LVS, antennas | clean | both levels clean (DRC on sampled windows, 227 of 1,134 in the top; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-3 |
+| Mutants caught | the limits' bars | tile passed; top 96.7%, control 100% (one survivor, see Open) | runs signoff-6 (passed) and signoff-3 (figures) |
+| Coverage, lines and branches | at least 90% | tile passed; top 99.8% and 99.3% | runs signoff-6 (passed) and signoff-3 (figures) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | run signoff-6 (86c194b) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew 14.8 ps at SS (at most 44.4); `--release` SIGNOFF PASS, 30 checks | run signoff-6 (86c194b) |
+| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run signoff-6 |
+| Top setup and hold, SS and FF, both modes | at least 0 | setup +3.7 ps (SS, input path `in_tag[1]` to `carrier[5].buffer/hold`), hold +10.5 ps (FF) | run signoff-6 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +0.6 ps, hold +25.1 ps; FF func hold +8.3 ps; SS shift hold +25.1 ps; FF shift hold +8.3 ps; all met | `scripts/flat_timing.sh`, run signoff-6 |
+| Modulator loop paths, no exception (own script) | met | worst +45.1 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`) | `scripts/loop_paths.tcl`, `make loop-report`, run signoff-6 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.58% | run signoff-6 |
+| DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-6 |
 | Tile outline | 3:2 at 56%, at most 9,604 um² | 120.096 x 79.968 um (9,603.8 um²) | run signoff-3 |
 | Top die | derived from the tile, at most 110,734 um² | 624.240 x 177.390 um (110,734 um²) | run signoff-3 |
-| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 39,689 routed (5,057 um²) | run signoff-3 |
-| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,526 synthesized, 35,969 placed (4,951 um²) | run signoff-3 |
-| SLVT share | at most 35% | tile 22.1%, top 22.3% | `scripts/check_vt_share.tcl`, run signoff-3 |
-| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-3 |
-| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-3 |
-| Power at the workload | recorded | top 243.07 mW (tiles at 22.92 mW each) | run signoff-3 |
+| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 39,689 routed (5,057 um²) | run signoff-6 |
+| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,526 synthesized, 36,062 in the final top (4,968.5 um²) | run signoff-6 |
+| SLVT share | at most 35% | tile 22.1%, top 22.2% | `scripts/check_vt_share.tcl`, run signoff-6 |
+| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-6 (shift passed; top chain lengths from run signoff-3) |
+| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-6 |
+| Power at the workload | recorded | top 243.3 mW (tiles at 22.92 mW each) | run signoff-6 |
 
 The tile is 1.7 times its planned cell count at the smallest sine-table depth that the plan accepts (128).
 The planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers and the unrolled CIC
@@ -82,28 +77,25 @@ cut.
 
 ## Open
 
-- Flat timing, run signoff-5: SS func setup -0.1 ps on `in_tag[0]` to `carrier[2].buffer/hold` (listed in
-  `signoff/pending`). Likely cause, not confirmed: flat timing's clk mean, from which the input budgets
-  count, includes the tiles' registers, which the top's sign-off leaves out, and the ECO's port step aims at
-  sign-off's mean. Run signoff-4, without that step, met flat timing but failed sign-off's port skew
-  (51.8 ps against 44.4).
-- Top hold at sign-off is +6.4 ps and setup +12.4 ps in run signoff-5: the port step's clock stages cost
-  setup on the ingress registers' paths (ECO pass 1 at +4.3 ps, pass 2 at +5.2 ps in the flow's extraction).
-- Release 1.1's flat-timing miss (SS setup -3.1 ps, run signoff-3) is closed in run signoff-4 by the tile
-  views' slew limit and the clock-tree changes; no release has been made from those commits.
+- Margin: the top's setup at sign-off is +3.7 ps and flat timing's +0.6 ps, below the +5 ps aimed at, on the
+  input paths from `in_tag` through the ingress's slot decode to the delay buffers' `hold` registers. The
+  400 ps input budget counts from the clk mean; the port step holds the early port registers back to within
+  15 ps of the mean, which costs input hold at FF, and the ECO's hold repair then buffers the `in_tag`
+  stems that the long decode paths share. Not changed in this session. Hold is +10.5 ps (top) and +7.1 ps
+  (tile); the tile's setup +25.0 ps.
 - The sum tree's first adder sits between the column sums and its register (run signoff-4: adder at
-  x = 302 um, register at 507 um), so one cycle carries two long wires; the flow's routed setup was -2.5 ps
-  before the ECO, which buffered it to +15.4 ps. Scan flip-flops cannot be upsized by repair, since SDF* is
-  kept from synthesis by the don't-use list (a column-sum SDFHx1 drove 12 fF at 160 ps of slew in the branch
-  build). Not changed.
-- The ECO stage's first incremental route of a pass stopped with DRT-1231 on untouched register pins in runs
-  signoff-2 and signoff-3, and routed clean on a retry; both passes of run signoff-4 routed clean at once.
-  The cause was not found.
-- Margin: top setup +12.4 ps and hold +6.4 ps at sign-off in run signoff-5; the tile +25.0 ps and +7.1 ps.
+  x = 302 um, register at 507 um), so one cycle carries two long wires; the ECO buffers it. Scan flip-flops
+  cannot be upsized by repair, since SDF* is kept from synthesis by the don't-use list (a column-sum SDFHx1
+  drove 12 fF at 160 ps of slew in the branch build). Not changed.
+- The ECO stage's first incremental route of a pass stops now and then with DRT-1231 on an untouched
+  register pin (runs signoff-2, signoff-3 and signoff-6, on `config_crossing/copy_frequency[228]` SI in
+  signoff-6) and routes clean on the retry that unroutes that pin's net. The cause was not found.
 - One top mutant (`status_crossing.take` inverted) and three tile mutants survive; `doc/verification.rst`
   (Known gaps) gives why no test at the ports can see them.
 - The clock-slew fix in the clock-tree hook counts the same pins after acting as before (85 in run
   signoff-3), since the count is taken without a new estimate; the routed result is what the ECO checks.
+- The layout picture above is of run signoff-2's routed top; it was not drawn again for run signoff-6,
+  whose floorplan is the same.
 
 ## Layout of the repository
 
