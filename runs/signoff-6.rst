@@ -36,8 +36,8 @@ routing. Commit 86c194b restored ``--record`` alone (the release bars stay in ``
 no stage input. ``make signoff`` at 86c194b then kept the stages whose inputs were unchanged (the whole
 tile flow and the top's up to the clock tree, made by the earlier invocation from the empty folder) and ran
 the top's routing, ECO and final stages and the tile's sign-off. The top's sign-off in that invocation was
-killed by the kernel's out-of-memory handler after 10 minutes (exit 137): a flat-timing session started by
-hand beside it to look ahead at the final netlists took the memory that the sign-off run needed. That
+killed by the kernel's out-of-memory handler after 10 minutes (exit 137): a flat-timing session run beside it
+outside ``make signoff`` to look ahead at the final netlists took the memory that the sign-off run needed. That
 invocation was stopped, and ``make signoff`` was started again at 86c194b at 21:22 UTC; every flow stage
 was kept (inputs unchanged), and it ran both sign-off runs, the own checks and the views. Every flow stage
 at 8 threads (``NUM_CORES`` in each level's configuration).

@@ -26,8 +26,8 @@ How run signoff-6 was made: the build folder was emptied and `make signoff` star
 invocation passed `--record --release` together, which signoff refuses, so it was stopped; commit 86c194b
 changed only those flags, and `make signoff` at 86c194b kept the stages that the first invocation had made
 from the empty folder (the tile's flow and the top's up to the clock tree; their inputs' content is the same
-at both commits) and ran the rest. Its top sign-off was killed once for memory by a flat-timing session
-started by hand beside it, and `make signoff` was started again at 86c194b; that invocation kept every flow
+at both commits) and ran the rest. Its top sign-off was killed once for memory by a flat-timing session run
+beside it, outside `make signoff`, and `make signoff` was started again at 86c194b; that invocation kept every flow
 stage and passed end to end. Every flow stage runs at 8 threads (`NUM_CORES` in each level's
 configuration).
 
@@ -39,7 +39,7 @@ and sign-off agree on the input paths to within 3.1 ps (12.5 ps before). Earlier
 tag `v1.1`, signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and
 1.0 (1f79323, tag `v1.0`, not signed off).
 
-CI (`bash .ci/run`) passed in 1232 s on a clean clone of 1d9e7a0 and was not run by hand on 86c194b, whose changes since are flow hooks, the tile's view script and the sign-off driver's flags; the CI of the landed commit is the check. The RTL is frozen at commit
+CI (`bash .ci/run`) passed in 1232 s on a clean clone of 1d9e7a0 and was not run separately on 86c194b, whose changes since are flow hooks, the tile's view script and the sign-off driver's flags; the CI of the landed commit is the check. The RTL is frozen at commit
 fa1fb35. To rebuild the release, check out `v1.2`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`; about 4 hours 15 minutes on this machine (15 cores,
 48 GB), the tile's sign-off beside the top's flow and nothing else beside the top's sign-off, which needs
