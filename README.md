@@ -39,7 +39,7 @@ and sign-off agree on the input paths to within 3.1 ps (12.5 ps before). Earlier
 tag `v1.1`, signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and
 1.0 (1f79323, tag `v1.0`, not signed off).
 
-CI (`bash .ci/run`) passed in 1232 s on a clean clone of 1d9e7a0 and was not run separately on 86c194b, whose changes since are flow hooks, the tile's view script and the sign-off driver's flags; the CI of the landed commit is the check. The RTL is frozen at commit
+CI (`bash .ci/run`, empty HOME) passed in 1137 s on a clean clone of e776d7e (records after the release commit 86c194b). The RTL is frozen at commit
 fa1fb35. To rebuild the release, check out `v1.2`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`; about 4 hours 15 minutes on this machine (15 cores,
 48 GB), the tile's sign-off beside the top's flow and nothing else beside the top's sign-off, which needs
