@@ -61,8 +61,10 @@ top-route:
 # repairs with margins of 10 and 12 ps when the flow's extracted slack is under the goal of 5 ps, or a clock
 # pin misses its slew limit. A second pass mends what the first one's new clock nets did to hold, since the
 # first times them without wires (run signoff-2: hold -7.6 ps behind a clock leaf's new buffer). A pass
-# took 45 to 55 minutes in run signoff-2, a retry after DRT-1231 included.
-ECO_PASSES = 2
+# took 45 to 55 minutes in run signoff-2, a retry after DRT-1231 included. A third pass runs only when the
+# second leaves the goal unmet: the second pass's port step can add clock buffers of its own (registers that
+# capture an input path with little setup), and those are timed without wires until the next extraction.
+ECO_PASSES = 3
 ECO_SETUP_GOAL = 5
 ECO_HOLD_GOAL = 5
 TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)

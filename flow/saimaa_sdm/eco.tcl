@@ -10,6 +10,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+source [file join [file dirname [info script]] eco_budgets.tcl]
+count_port_budgets
 source [file join [file dirname [info script]] clock_fix.tcl]
 set block [ord::get_db_block]
 
@@ -37,9 +39,11 @@ balance_egress eco
 regexp {pass(\d+)} [file tail $::env(ECO_OUT)] -> pass_number
 source [file join [file dirname [info script]] eco_ports.tcl]
 balance_taps eco_pass$pass_number
+count_port_budgets
 balance_ports eco_pass$pass_number 15
 
-# data paths
+# data paths, with the budgets counted again from the mean that the clock steps left
+count_port_budgets
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -16,6 +16,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+source [file join [file dirname [info script]] eco_budgets.tcl]
+count_port_budgets
 source [file join [file dirname [info script]] clock_fix.tcl]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
