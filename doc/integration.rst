@@ -6,23 +6,13 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-2, one ``make signoff`` of both levels from an empty build folder
-(``runs/signoff-2.rst``), the database of release 1.0. Its tile database is the same as that of run tile-4,
-built again from the same inputs at the same thread count, so figures measured on that run's database carry
-its name. The top was built again in run signoff-2 with denser M7 straps. Power and IR drop were measured on
-the sustained workload of 12,800 clocks. The top of run signoff-2 is not signed off: its sign-off misses
-hold on one input by 5.4 ps and slew on one register clock pin.
-
-Release 1.2 comes from run signoff-6 (``runs/signoff-6.rst``, commit 86c194b), which is signed off on both
-levels. Where its figures differ from those below, they are given in this paragraph; the rest of this
-document has not been measured again on it. Its ``make views`` gives the clk mean arrival as 566.0, 442.4
-and 373.4 ps at SS, TT and FF and the pclk mean as 181.9, 133.4 and 106.1 ps; its port registers are within
-14.8 ps of the clk mean at SS. The top's registers there are balanced against the tiles' registers, whose
-mean latency is taken for the slew at each tile's clock pin, so that the mean over the top's registers, from
-which the port budgets count, lies within about 4 ps of the mean over all registers of the macro. Power at
-the workload is 243.3 mW at TT, and the IR drop 1.38% on VDD and 1.58% on VSS in the top, 0.44% and 0.43%
-in the tile. The pin table, outline and grid are those of run signoff-2 (the floorplan and the pin
-placement did not change).
+The figures below come from run signoff-7 (``runs/signoff-7.rst``, commit e59a6aa), the database of release
+1.3, which is signed off on both levels, where this document names that run. Its tile database and the
+top's up to routing are those of run signoff-6, made from an emptied build folder; its top's ECO stage was
+run again. Figures that name run signoff-2 or run tile-4 were not measured again: the floorplan and the pin
+placement have not changed since run signoff-2, and the tile's database is the same as
+run tile-4's, built again from the same inputs at the same thread count. Power and IR drop were measured on
+the sustained workload of 12,800 clocks.
 
 Views
 -----
@@ -30,8 +20,8 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. In run signoff-2 ``make views`` took 13 minutes at 4 threads, most of it
-in its 27 openroad sessions.
+ends with ``make views``. In run signoff-7 ``make views`` took 12 minutes at 4 threads, most of it
+in its openroad sessions (13 minutes in run signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +103,11 @@ Outline and pins
 ----------------
 
 The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-2). The tile is
+runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-7). The tile is
 120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run signoff-2 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-7 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -367,28 +357,28 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - 1.38% (9.64 mV)
      - ``carrier[4].sram``
      - 2.0%
-     - signoff-2
+     - signoff-7
    * - top
      - VSS
-     - 1.57% (11.0 mV)
+     - 1.58% (11.0 mV)
      - ``carrier[0].sram``
      - 2.0%
-     - signoff-2
+     - signoff-7
    * - tile
      - VDD
      - 0.44% (3.06 mV)
      - ``sine_table``
      - 1.0%
-     - signoff-2
+     - signoff-7
    * - tile
      - VSS
      - 0.43% (3.01 mV)
      - ``mixer``
      - 1.0%
-     - signoff-2
+     - signoff-7
 
-Added up, the drops are 1.82% on VDD and 2.00% on VSS against the 3% limit. The power at the sustained
-workload is 243.06 mW at TT (run signoff-2), with each tile counted at the 22.92 mW of its own run.
+Added up, the drops are 1.81% on VDD and 2.01% on VSS against the 3% limit. The power at the sustained
+workload is 243.3 mW at TT (run signoff-7), with each tile counted at the 22.92 mW of its own run.
 
 Clocks and port timing
 ----------------------
@@ -405,17 +395,19 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 549.4, 429.8, 363.4 ps
+     - 565.9, 442.3, 373.3 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - 180.8, 132.5, 105.4 ps
+     - 181.9, 133.3, 106.0 ps
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run signoff-2; its sign-off run gives 549.4 ps at SS too). The registers at the ports are clocked within
-38.6 ps of that mean at SS, against a bound of 44.4 ps (run signoff-2). Inside each tile the mean arrival is
+run signoff-7; its sign-off run gives 565.9 ps at SS too). The top's registers are balanced against the
+tiles' registers, whose mean latency is taken for the slew at each tile's clock pin, so that this mean lies
+within about 4 ps of the mean over all registers of the macro. The registers at the ports are clocked
+within 14.8 ps of that mean at SS, against a bound of 44.4 ps (run signoff-7). Inside each tile the mean arrival is
 242.4 ps at SS with the same driver (run tile-4's database).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
@@ -506,7 +498,7 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-signoff-2).
+signoff-7).
 
 Estimates and checks not made
 -----------------------------
@@ -514,7 +506,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 227 of 1,134 in the top (run signoff-2) and 36 of 104 in the tile (run tile-4). LVS
+DRC ran on sampled windows: 227 of 1,134 in the top (run signoff-7) and 36 of 104 in the tile (run tile-4). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -523,5 +515,6 @@ memory's layout must be placed in them before tape-out. Standard cells and vias 
 share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
-The modulator's loop paths meet setup at SS with no exception: worst slack +53.5 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run signoff-2).
+The modulator's loop paths meet setup at SS with no exception: worst slack +45.1 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-7,
+``runs/loop_paths.rpt``).

@@ -531,8 +531,22 @@ an access point (DRT-1231), the pass is run again in a new session with the nets
 too, at most twice, and then once with every signal wire removed and routed again along the guides. A
 second pass follows on the first one's database while the goal is not met: the first pass times the nets of
 its new clock buffers without wires, and in run signoff-2 such a buffer moved a register's hold to -7.6 ps.
-Of the routed database and the passes', the stage keeps the one with the better worst slack among those with
+A third pass follows the second on the same terms, since the second pass's port step can add clock buffers of
+its own. Of the routed database and the passes', the stage keeps the one with the better worst slack among those with
 no miss, and never a pass that leaves routing violations.
+
+Every ECO session reads the project's SDC again once the extracted parasitics are in, and a pass reads it
+again after its clock steps, so that the port budgets count from the register nearest the mean arrival on
+extracted wires, as sign-off's do. The SDC that the flow writes after the tree keeps the register chosen on
+estimated wires: on run signoff-6's final database the ECO read +9.0 ps of setup and +12.0 ps of hold where
+sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In a pass's port step, a
+port flip-flop that captures an input path with less setup slack than the pass's margin (10 ps) is brought
+to within 8 ps of the mean instead of 15, where its outputs have at least 40 ps of setup and its D pin at
+least 40 ps of hold: ``carrier[5].buffer/hold``, behind the ingress slot decode, was 12 ps before the mean
+with 3.7 ps of setup from ``in_tag[1]`` in run signoff-6. In run signoff-7 that rule found no register
+(``carrier[5].buffer/hold`` and ``carrier[4].buffer/hold`` had 33.6 and 37.8 ps of hold at their D pins
+after pass 1), and the setup repair closed those paths; the ECO's last extraction read +10.7 ps of setup
+and +12.0 ps of hold, sign-off +10.9 and +12.0 ps.
 
 Power
 ~~~~~

@@ -206,6 +206,17 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 36,062 final
      - 4,969 (own cells)
+   * - signoff-7
+     - ``saimaa_sdm``
+     - 128
+     - GDS after three ECO passes with the port budgets counted again on extracted wires; sign-off: SIGNOFF PASS; flat timing met (SS setup +9.6 ps)
+     - +10.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 36,067 final
+     - 4,969 (own cells)
 
 Records
 -------
@@ -225,6 +236,7 @@ Records
    signoff-4
    signoff-5
    signoff-6
+   signoff-7
    workload
    sine-depth
    mutants
