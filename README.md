@@ -40,8 +40,8 @@ on the extracted wires, and the ECO's last figures and sign-off's agree to 0.2 p
 +3.7 ps), 1.1 (b733cb1, tag `v1.1`, signed off by `signoff run --release`, but the project's flat timing
 missed setup by 3.1 ps) and 1.0 (1f79323, tag `v1.0`, not signed off).
 
-CI (`bash .ci/run`, empty HOME) last passed in 1137 s on a clean clone of e776d7e; it was not run again on
-the release-1.3 records at the time of writing. The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.3`, make `build/` a link
+CI (`bash .ci/run`, empty HOME) passed in 1075 s on a clean clone of a0a7f5f (the records after the
+release commit e59a6aa). The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.3`, make `build/` a link
 to an empty folder outside the checkout, and run `make signoff`, then `make release`: about 5 hours 10
 minutes for `make signoff` on this machine (15 cores, 48 GB; run signoff-6's stage times with run
 signoff-7's ECO stage of 127 minutes) and about 1 hour 25 minutes for `make release`, with the tile's
@@ -139,7 +139,8 @@ at 8 threads, set in `flow/*/config.mk`; results repeat exactly only at that cou
 when the content of its inputs (or of an earlier stage's) has changed, so `make signoff` on a built folder
 redoes only what changed. From an empty `build/`, on this machine (15 cores, runs signoff-2 and signoff-3): the tile 45
 to 47 minutes to its abstract, the top about 50 minutes to its routed database, the ECO stage 35 to 65
-minutes a pass (104 minutes for two in signoff-3, beside other runs), the top's sign-off run 33 to 36 minutes
+minutes a pass (104 minutes for two in signoff-3, beside other runs; 127 minutes for three, one retry
+included, in signoff-7), the top's sign-off run 33 to 36 minutes
 at -j 8 (DRC most of it), the tile's 25 to 30 minutes beside the top's flow, the own checks and views about half an hour. Two sign-off runs at once, or
 one beside CI, run the machine out of memory. Keep `build/` a
 link to a folder outside the checkout.
