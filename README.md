@@ -44,7 +44,7 @@ CI (`bash .ci/run`, empty HOME) passed in 1075 s on a clean clone of a0a7f5f (th
 release commit e59a6aa). The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.3`, make `build/` a link
 to an empty folder outside the checkout, and run `make signoff`, then `make release`: about 5 hours 10
 minutes for `make signoff` on this machine (15 cores, 48 GB; run signoff-6's stage times with run
-signoff-7's ECO stage of 127 minutes) and about 1 hour 25 minutes for `make release`, with the tile's
+signoff-7's ECO stage of 127 minutes) and about 1 hour 10 minutes for `make release` (tile about 31 and top 36 minutes in run signoff-7), with the tile's
 sign-off beside the top's flow and nothing else beside the top's sign-off, which needs about 34 GB.
 
 | Target | Required | Measured | Run |
