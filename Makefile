@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff release views clean
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff release views power-report clean
 
 all: views
 
@@ -104,6 +104,23 @@ check-loop-paths:
 floorplan-final:
 	TILE_ABSTRACT=1 openroad -exit -no_init scripts/check_floorplan_tile.tcl
 	TOP_ODB=build/saimaa_sdm/results/6_final.odb openroad -exit -no_init scripts/check_floorplan_top.tcl
+
+# power by unit, group, component and threshold voltage, and the clock gates' enable rates, from each
+# level's final database and sign-off's power run
+POWER_OUT := build/power
+
+power-report:
+	mkdir -p $(POWER_OUT)
+	ODB=build/sdm_tile/results/6_final.odb OUT=$(POWER_OUT)/sdm_tile.groups.tsv \
+	  openroad -exit -no_init scripts/power_groups.tcl
+	ODB=build/saimaa_sdm/results/6_final.odb OUT=$(POWER_OUT)/saimaa_sdm.groups.tsv \
+	  openroad -exit -no_init scripts/power_groups.tcl
+	$(PYTHON) scripts/power_breakdown.py --level sdm_tile --config signoff/sdm_tile.toml \
+	  --signoff $(SIGNOFF_OUT)/sdm_tile --groups $(POWER_OUT)/sdm_tile.groups.tsv > $(POWER_OUT)/sdm_tile.txt
+	$(PYTHON) scripts/power_breakdown.py --level saimaa_sdm --config signoff/saimaa_sdm.toml \
+	  --signoff $(SIGNOFF_OUT)/saimaa_sdm --tile-signoff $(SIGNOFF_OUT)/sdm_tile \
+	  --groups $(POWER_OUT)/saimaa_sdm.groups.tsv > $(POWER_OUT)/saimaa_sdm.txt
+	$(PYTHON) scripts/clock_gating.py --build build --out $(POWER_OUT)/gating --rtl HEAD
 
 # every level from a clean checkout to GDS, the command on each level, the own checks and the views
 signoff:

@@ -363,8 +363,9 @@ Every other flip-flop resets synchronously from its domain's synchronized reset,
 flip-flop has an asynchronous reset. The core reset reaches each tile through one register in the spine and
 one at the tile's input. In ``test_mode`` the synchronizers hold their outputs released.
 
-A synchronous reset acts only on a register that is clocked during it, so every clock gate's enable is
-ORed with the local synchronized reset. The tile's feed capture registers, ``sdm_tile_control`` and the
+A synchronous reset acts only on a register that is clocked during it, so every register clock gate's enable
+is ORed with the local synchronized reset. The SRAMs' clock gates run on the chip enable alone, because an
+SRAM holds no state that a reset clears. The tile's feed capture registers, ``sdm_tile_control`` and the
 ``tile_out`` register are on the ungated clock.
 
 Minimum reset lengths: ``rst_n`` low for at least 64 ``clk`` cycles (56.9 ns), which covers the
@@ -509,7 +510,7 @@ alone, passed by 12.4 ps. After the tree, chains of BUFx12f stages
 then hold each tap back until the mean arrival of the registers below it meets the tiles' registers' mean
 arrival. One chain of equal length ahead of every tap, as before, had left the stops 326 to 358 ps and the
 taps' register groups 461 to 595 ps against about 560 ps for the tiles' registers, and the path from a column
-sum to the sum tree lost 72 ps to skew (flat SS setup -10.1 ps, branch build of the tile-view slew limit). The SRAM clock pins hang on the register tree, on the leaf of the nearest ungated register.
+sum to the sum tree lost 72 ps to skew (flat SS setup -10.1 ps, branch build of the tile-view slew limit). Each SRAM's clock gate hangs on the register tree, one stage ahead of the leaf of the nearest ungated register (see Power).
 After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
 stronger driver, and its sinks that still miss a buffer for each group of them within 20 um of one another;
 sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. One buffer at the
@@ -550,6 +551,37 @@ and +12.0 ps of hold, sign-off +10.9 and +12.0 ps.
 
 Power
 ~~~~~
+
+Each SRAM is clocked through a clock gate in its wrapper (``sdm_sram_256x32``), enabled by the SRAM's chip
+enable, so it sees a clock edge only in a cycle that reads or writes it. The chip enable stays connected, and
+the SRAM behaves as before. The SRAM's Liberty model charges 1.345 pJ to every clock edge, rising or falling,
+whether the chip enable is high or not: 3.03 mW an SRAM at 1.125 GHz, 24.3 mW of the top's 243.3 mW at the
+workload in release 1.3 (``runs/power-1.rst``), where each SRAM was enabled in 12% of cycles. In the flow the
+gate's clock pin is taken off the clock net before the tree is built and connected after it one stage ahead
+of the leaf buffer of the nearest register, so that the gate's delay stands in for the leaf's and the SRAM is
+clocked with the registers around it.
+
+The tile's logic is mapped with x1 as its smallest size, as at RTL freeze, and the outline is sized from that
+netlist. After the tree, every logic cell off the clock network takes the smallest cell of its function and
+threshold voltage, the sizes below x1 (``xp``) and x1p5 included; repair of slew, capacitance and timing then
+gives drive back where it is needed, before detailed placement. Flip-flops, clock gates, buffers, ties and
+delay cells keep their size. On release 1.3's tile after the tree this took the tile's estimate at the
+workload from 22.89 to 20.69 mW with setup and hold as before (``runs/power-1.rst``). The top keeps x1 as its
+smallest size: with the ``xp`` cells free there, a port path missed setup at global route.
+
+The don't-use list is the kit's stock list plus ``DFFHQx4``, entry by entry:
+
+- ``*xp*`` and ``*x1p*``: out of synthesis, because the outline and die are sized from the x1 netlist at 56%
+  of the core, and a netlist that ABC maps with them is 24% smaller in power but also in area, which would
+  change the outline. The tile's power recovery after the tree frees them; the router's pin access on them is
+  judged by detailed routing and sign-off's DRC on the tile.
+- ``SDF*``: the flow maps to ``DFFHQNx*`` and swaps each flip-flop to its scan twin in the database, so the
+  scan flip-flops' size is set there; the list keeps repair from swapping a scan flip-flop for a plain one.
+- ``DFFHQx4``: it has no scan twin.
+- ``ICG*``: the clock gates are instantiated by name in ``sdm_clock_gate``; the list keeps the resizer
+  from changing them.
+- The delay cells (``HB*``, barred by ``*xp*``) stay out in the power recovery too, so that hold repair
+  buffers as in release 1.3.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% in the tile and 2.0% in the top, because the drops
 of the levels add. The top is fed from a bump array of 30 um pitch whose columns alternate between VDD and VSS.

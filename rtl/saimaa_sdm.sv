@@ -283,6 +283,7 @@ module saimaa_sdm
 
     sdm_sram_256x32 sram (
       .clk    (clk),
+      .scan_en(scan_en),
       .ce_in  (sram_ce),
       .we_in  (sram_we),
       .addr_in(sram_addr),

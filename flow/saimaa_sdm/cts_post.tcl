@@ -23,9 +23,10 @@ proc ungated_clock_nets {port} {
   return $found
 }
 
-# sram clock pins onto the register tree
-# Each joins the leaf net of the nearest ungated clk register, so that it is clocked with the registers
-# around it.
+# sram clock gates onto the register tree
+# Each gate joins the net that drives the leaf buffer of the nearest ungated clk register, one stage ahead
+# of the leaf, so that the gate's own delay stands in for the leaf's and the SRAM is clocked with the
+# registers around it.
 set leaves {}
 foreach net [ungated_clock_nets clk] {
   foreach iterm [$net getITerms] {
@@ -50,9 +51,18 @@ foreach pin $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 910 "no register on the clk tree for [[$pin getInst] getName]"
   }
-  $pin connect $best
+  set driver [$best getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 914 "no driver on the leaf net [$best getName]"
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {$upper eq "NULL"} {
+    utl::error FLW 915 "no net ahead of the leaf buffer [[$driver getInst] getName]"
+  }
+  $pin connect $upper
+  utl::report "sram clock gate [[$pin getInst] getName] on [$upper getName], ahead of [[$driver getInst] getName]"
 }
-utl::report "sram clock pins on the register tree: [llength $::sram_clock_pins]"
+utl::report "sram clock gates on the register tree: [llength $::sram_clock_pins]"
 
 # clock balance
 # The tiles hang on the trunk, and their registers sit behind the tile's own tree, whose mean latency

@@ -3,14 +3,27 @@ source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# sram clock pins
-# The tree builder would put the srams on a macro tree of their own, clocked well before the registers that
-# talk to them. Their clock pins leave the net here and are hung on the register tree once it is built.
+# sram clock gates
+# Each SRAM is clocked through a clock gate of its own. The tree builder would balance those gates with the
+# registers, so that each SRAM were clocked one gate later than the registers that talk to it. Their clock
+# pins leave the net here and are hung on the register tree once it is built.
 set ::sram_clock_pins {}
+set sram_gate_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
-  set pin [$inst findITerm clk]
+  set gated [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    utl::error FLW 913 "no clock gate drives the clock pin of [$inst getName]"
+  }
+  set pin [$gate findITerm CLK]
   lappend ::sram_clock_pins $pin
+  lappend sram_gate_nets [$gated getName]
   $pin disconnect
 }
 
@@ -140,7 +153,7 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
+    if {$gated ne "NULL" && [$gated getName] ni $sram_gate_nets} {
       lappend tree_nets [$gated getName]
     }
   }

@@ -79,65 +79,29 @@ proc port_register_clock_pins {} {
   }
   return [dict values $pins]
 }
-# Registers that capture an input path with less setup slack than the ECO aims at are brought to within
-# half a stage of the mean rather than to 15 ps before it, where their outputs' setup and their D pins' hold
-# allow it: carrier[5].buffer/hold, behind the ingress slot decode, was 12 ps before the mean with 3.7 ps
-# of setup from in_tag[1] at sign-off (run signoff-6), and 649 ps of setup at its output and over 40 ps of
-# hold at its D pin. Slacks in ps, over both corners.
-proc input_capture_pins {margin} {
-  sta::worst_slack_cmd max
-  set found {}
-  foreach cell [get_fanout -from [get_ports in_*] -endpoints_only -only_cells] {
-    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
-    set data [get_pins -quiet -of_objects $cell -filter "name==D"]
-    if {[llength $data] != 1 || [get_property $data slack_max] >= $margin || [get_property $data slack_min] < 40} {
-      continue
-    }
-    set free 1
-    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-      if {[get_property $output slack_max] < 40} {
-        set free 0
-      }
-    }
-    if {$free} {
-      lappend found [get_full_name [clock_pin $cell]]
-    }
-  }
-  return $found
-}
 proc balance_ports {label window} {
   set mean [mean_clock_arrival clk slow]
   set pins [port_register_clock_pins]
   if {[llength $pins] < 50} {
     utl::error FLW 931 "only [llength $pins] port registers found"
   }
-  set tight [input_capture_pins $::env(ECO_SETUP_MARGIN)]
-  set windows [dict create]
-  foreach pin $pins {
-    dict set windows $pin [expr {[get_full_name $pin] in $tight ? 8 : $window}]
-  }
   set early {}
   set late 0
   foreach pin $pins {
     set arrival [slow_clock_arrival $pin]
-    if {$arrival < $mean - [dict get $windows $pin]} {
+    if {$arrival < $mean - $window} {
       lappend early $pin
     } elseif {$arrival > $mean + $window} {
       incr late
     }
   }
-  utl::report [format "%s: clk mean arrival %.1f ps, %d port registers, %d more than %s ps before it\
-(8 ps for %d with input setup under %s ps), %d after" $label $mean [llength $pins] [llength $early] $window \
-    [llength $tight] $::env(ECO_SETUP_MARGIN) $late]
-  foreach name $tight {
-    utl::report [format "  input setup under %s ps: %s at %.1f ps" $::env(ECO_SETUP_MARGIN) $name \
-      [slow_clock_arrival [get_pins $name]]]
-  }
+  utl::report [format "%s: clk mean arrival %.1f ps, %d port registers, %d more than %s ps before it, %d after" \
+    $label $mean [llength $pins] [llength $early] $window $late]
   for {set stage 1} {[llength $early] && $stage <= 6} {incr stage} {
     sta::worst_slack_cmd max
     set still {}
     foreach pin $early {
-      if {[slow_clock_arrival $pin] < $mean - [dict get $windows $pin]} {
+      if {[slow_clock_arrival $pin] < $mean - $window} {
         lappend still $pin
       }
     }

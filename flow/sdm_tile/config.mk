@@ -65,6 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(TILE_HOOKS)/post_detail_place.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_HOOKS)/post_cts.tcl
+# The power recovery after the tree may use the sizes below x1 (xp) and x1p5, which the don't-use list
+# keeps from synthesis so that the outline is sized as at RTL freeze. The delay cells (HB) stay out.
+export TILE_RECOVERY_CELLS = *xp*_ASAP7* *x1p*_ASAP7*
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -2,6 +2,16 @@
 # the tree exists, and only then is timing repaired.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
+
+# power recovery
+# Synthesis maps with x1 as the smallest size. Every logic cell now takes the smallest size of its
+# function, the sizes below x1 included, and the repairs that follow give drive back where slew,
+# capacitance or timing need it (runs/power-1.rst).
+source $::env(FLOW_COMMON)/downsize.tcl
+utl::report "power recovery: [downsize_logic $::env(TILE_RECOVERY_CELLS)] logic cells downsized"
+estimate_parasitics -placement
+repair_design_helper
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
