@@ -237,6 +237,7 @@ Records
    signoff-5
    signoff-6
    signoff-7
+   power-1
    workload
    sine-depth
    mutants
