@@ -68,8 +68,15 @@ export POST_CTS_TCL = $(TILE_HOOKS)/post_cts.tcl
 # The power recovery after the tree may use the sizes below x1 (xp) and x1p5, which the don't-use list
 # keeps from synthesis so that the outline is sized as at RTL freeze. The delay cells (HB) stay out.
 export TILE_RECOVERY_CELLS = *xp*_ASAP7* *x1p*_ASAP7*
+# A downsized driver is given drive back where its slew exceeds 60% of the 320 ps limit. At the limit
+# itself, an INVxp67 on 19 loads (205 ps) and a NOR2xp33 on 8 (300 ps) cost the worst path its margin.
+export TILE_RECOVERY_SLEW_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+# The repairs after the tree and at global route leave 10 ps of setup, because routing took about 5 ps
+# from the global route's figure (runs/signoff-8.rst). Floorplan repair keeps the stock margin of 0.
+export TILE_SETUP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_HOOKS)/pre_global_route.tcl

@@ -10,8 +10,9 @@ read_sdc $::env(TILE_SDC)
 source $::env(FLOW_COMMON)/downsize.tcl
 utl::report "power recovery: [downsize_logic $::env(TILE_RECOVERY_CELLS)] logic cells downsized"
 estimate_parasitics -placement
-repair_design_helper
+log_cmd repair_design -slew_margin $::env(TILE_RECOVERY_SLEW_MARGIN) -verbose
 
+set ::env(SETUP_SLACK_MARGIN) $::env(TILE_SETUP_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,1 @@
+set ::env(SETUP_SLACK_MARGIN) $::env(TILE_SETUP_MARGIN)
