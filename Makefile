@@ -4,7 +4,7 @@ PYTHON ?= python3
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff release views power-report clean
+.PHONY: all check-model vectors bench mutants coverage early floorplan-check vt-share fourstate ci signoff release views power-report glitch clean
 
 all: views
 
@@ -121,6 +121,11 @@ power-report:
 	  --signoff $(SIGNOFF_OUT)/saimaa_sdm --tile-signoff $(SIGNOFF_OUT)/sdm_tile \
 	  --groups $(POWER_OUT)/saimaa_sdm.groups.tsv > $(POWER_OUT)/saimaa_sdm.txt
 	$(PYTHON) scripts/clock_gating.py --build build --out $(POWER_OUT)/gating --rtl HEAD
+
+# glitch power in the tile: tile 0's ports from the workload replayed into the signed-off netlist with and
+# without its TT delays, over 1,024 clocks of the steady state
+glitch:
+	bash scripts/glitch.sh build $(POWER_OUT)/glitch
 
 # every level from a clean checkout to GDS, the command on each level, the own checks and the views
 signoff:

@@ -540,14 +540,10 @@ Every ECO session reads the project's SDC again once the extracted parasitics ar
 again after its clock steps, so that the port budgets count from the register nearest the mean arrival on
 extracted wires, as sign-off's do. The SDC that the flow writes after the tree keeps the register chosen on
 estimated wires: on run signoff-6's final database the ECO read +9.0 ps of setup and +12.0 ps of hold where
-sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In a pass's port step, a
-port flip-flop that captures an input path with less setup slack than the pass's margin (10 ps) is brought
-to within 8 ps of the mean instead of 15, where its outputs have at least 40 ps of setup and its D pin at
-least 40 ps of hold: ``carrier[5].buffer/hold``, behind the ingress slot decode, was 12 ps before the mean
-with 3.7 ps of setup from ``in_tag[1]`` in run signoff-6. In run signoff-7 that rule found no register
-(``carrier[5].buffer/hold`` and ``carrier[4].buffer/hold`` had 33.6 and 37.8 ps of hold at their D pins
-after pass 1), and the setup repair closed those paths; the ECO's last extraction read +10.7 ps of setup
-and +12.0 ps of hold, sign-off +10.9 and +12.0 ps.
+sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In run signoff-7 the ECO's
+last extraction read +10.7 ps of setup and +12.0 ps of hold, sign-off +10.9 and +12.0 ps. The setup repair,
+not the port step, closes the input paths behind the ingress slot decode (``in_tag`` to
+``carrier[5].buffer/hold``).
 
 Power
 ~~~~~
@@ -563,8 +559,9 @@ clocked with the registers around it.
 
 The tile's logic is mapped with x1 as its smallest size, as at RTL freeze, and the outline is sized from that
 netlist. After the tree, every logic cell off the clock network takes the smallest cell of its function and
-threshold voltage, the sizes below x1 (``xp``) and x1p5 included; repair of slew, capacitance and timing then
-gives drive back where it is needed, before detailed placement. Flip-flops, clock gates, buffers, ties and
+threshold voltage, the sizes below x1 (``xp``) and x1p5 included. Repair then gives drive back where it is
+needed, before detailed placement: slew is held to 60% of the 320 ps limit, and the timing repairs after
+the tree and at global route leave 10 ps of setup. Flip-flops, clock gates, buffers, ties and
 delay cells keep their size. On release 1.3's tile after the tree this took the tile's estimate at the
 workload from 22.89 to 20.69 mW with setup and hold as before (``runs/power-1.rst``). The top keeps x1 as its
 smallest size: with the ``xp`` cells free there, a port path missed setup at global route.
@@ -575,8 +572,9 @@ The don't-use list is the kit's stock list plus ``DFFHQx4``, entry by entry:
   of the core, and a netlist that ABC maps with them is 24% smaller in power but also in area, which would
   change the outline. The tile's power recovery after the tree frees them; the router's pin access on them is
   judged by detailed routing and sign-off's DRC on the tile.
-- ``SDF*``: the flow maps to ``DFFHQNx*`` and swaps each flip-flop to its scan twin in the database, so the
-  scan flip-flops' size is set there; the list keeps repair from swapping a scan flip-flop for a plain one.
+- ``SDF*``: the flow maps to ``DFFHQNx*`` and swaps each flip-flop to its scan twin (``SDFHx1``, the
+  smallest) in the database. Kept, so repair cannot upsize a scan flip-flop. Freeing it gains no power,
+  since x1 is the smallest scan flip-flop, and both levels meet timing without it.
 - ``DFFHQx4``: it has no scan twin.
 - ``ICG*``: the clock gates are instantiated by name in ``sdm_clock_gate``; the list keeps the resizer
   from changing them.
