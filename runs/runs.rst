@@ -331,3 +331,15 @@ Checks added for run signoff-1, each seen failing once:
      - an input that does not exist, a stage whose upstream stage has not run, a JSON key that does not exist
      - ``stage: input missing is missing``, ``stage: s3 runs after nope, which has not run``, ``stage: input
        d.json has no key nokey``, exit 1 each
+   * - ``scripts/power_breakdown.py``
+     - copy of the tile's sign-off power folder of run signoff-8 with ``instances.tsv`` cut to its first
+       20,000 lines
+     - ``python3 scripts/power_breakdown.py --level sdm_tile --config signoff/sdm_tile.toml --signoff
+       BAD/sdm_tile --groups build/power/sdm_tile.groups.tsv``
+     - ``power_breakdown: the table does not tie to sign-off's power_mw``, exit 1
+   * - ``scripts/glitch.sh``
+     - tile 0's recorded ports cut to 2,499 clocks, and a copy with the line of clock 40 corrupted
+     - ``scripts/glitch.sh --ports BAD/ports_cut.txt build OUT``
+     - ``FAIL glitch: .../ports_cut.txt holds 2499 clocks, the window ends at clock 3025``, exit 1; with the
+       corrupted line ``FAIL glitch: the zero-delay replay ends in an error`` (``glitch_replay: stimulus line
+       for clock 40 is missing or malformed``), exit 1
