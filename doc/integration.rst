@@ -6,13 +6,11 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-7 (``runs/signoff-7.rst``, commit e59a6aa), the database of release
-1.3, which is signed off on both levels, where this document names that run. Its tile database and the
-top's up to routing are those of run signoff-6, made from an emptied build folder; its top's ECO stage was
-run again. Figures that name run signoff-2 or run tile-4 were not measured again: the floorplan and the pin
-placement have not changed since run signoff-2, and the tile's database is the same as
-run tile-4's, built again from the same inputs at the same thread count. Power and IR drop were measured on
-the sustained workload of 12,800 clocks.
+The figures below come from run signoff-8 (``runs/signoff-8.rst``, commit 6d5b9fd), the database of release
+1.4, built from an emptied build folder and signed off on both levels, where this document names that run.
+Figures that name run signoff-2 or run tile-4 were not measured again: the floorplan and the pin placement
+have not changed since run signoff-2, and the tile's outline and pins are those of run tile-4. Power and IR
+drop were measured on the sustained workload of 12,800 clocks.
 
 Views
 -----
@@ -20,7 +18,7 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. In run signoff-7 ``make views`` took 12 minutes at 4 threads, most of it
+ends with ``make views``. In run signoff-8 ``make views`` took 14 minutes at 4 threads, most of it
 in its openroad sessions (13 minutes in run signoff-2).
 
 .. list-table::
@@ -103,11 +101,11 @@ Outline and pins
 ----------------
 
 The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-7). The tile is
+runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-8). The tile is
 120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run signoff-7 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-8 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -354,31 +352,77 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - Run
    * - top
      - VDD
-     - 1.38% (9.64 mV)
-     - ``carrier[4].sram``
+     - 1.07% (7.48 mV)
+     - ``carrier[6].tile``
      - 2.0%
-     - signoff-7
+     - signoff-8
    * - top
      - VSS
-     - 1.58% (11.0 mV)
-     - ``carrier[0].sram``
+     - 1.25% (8.76 mV)
+     - ``carrier[0].tile``
      - 2.0%
-     - signoff-7
+     - signoff-8
    * - tile
      - VDD
-     - 0.44% (3.06 mV)
-     - ``sine_table``
-     - 1.0%
-     - signoff-7
-   * - tile
-     - VSS
-     - 0.43% (3.01 mV)
+     - 0.36% (2.49 mV)
      - ``mixer``
      - 1.0%
-     - signoff-7
+     - signoff-8
+   * - tile
+     - VSS
+     - 0.42% (2.95 mV)
+     - ``mixer``
+     - 1.0%
+     - signoff-8
 
-Added up, the drops are 1.81% on VDD and 2.01% on VSS against the 3% limit. The power at the sustained
-workload is 243.3 mW at TT (run signoff-7), with each tile counted at the 22.92 mW of its own run.
+Added up, the drops are 1.43% on VDD and 1.67% on VSS against the 3% limit.
+
+Power
+-----
+
+The figures are sign-off's, at TT, on the sustained workload of 12,800 clocks, with each tile counted at its
+own run's figure and each SRAM at its Liberty pin power plus the 2 mW that the power set-up assumes for its
+array. The macro draws 206.2 mW (run signoff-8), of which the eight tiles take 167.6 mW at 20.945 mW each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+   * - Clock network
+     - 3.639
+     - 3.455
+   * - Registers
+     - 3.731
+     - 3.718
+   * - Combinational
+     - 11.224
+     - 11.458
+   * - Tiles
+     - 183.37
+     - 167.56
+   * - SRAMs
+     - 41.38
+     - 20.02
+   * - Total
+     - 243.34
+     - 206.21
+
+The macro's own logic draws 18.6 mW: the modulator 9.97 mW, the sum tree 3.11, the shared clock tree 2.04,
+the feeders 1.19, the delay buffers 0.97 and the ingress 0.39. In the tile, the mixer takes 8.04 mW, the CIC
+filters 4.50, the interpolators 3.50, the sine table 3.30, the NCO 0.63, and the control, the port registers
+and the shared clock tree 0.99. The tile's power is 11.55 mW internal, 9.31 switching and 0.09 leakage. LVT
+cells take 16.74 mW of it and SLVT cells 4.21. ``make power-report`` writes these tables from a build.
+
+Each SRAM is clocked only in the cycles that read or write it (12% of cycles in the workload). Its Liberty
+model charges 1.345 pJ to every clock edge, so an SRAM clocked in every cycle would draw about 2.7 mW more
+than in the workload (a figure from the Liberty, not a run).
+
+Sign-off's activity comes from a simulation without cell delays, so these figures hold no glitch power. A
+delay-annotated replay of tile 0 over 1,024 clocks of the workload (``make glitch``, run signoff-8) read
+21.44 mW of switching and internal power without delays and 30.13 mW with them: glitching adds about
+8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. The chip's power budget should allow for it.
 
 Clocks and port timing
 ----------------------
@@ -395,20 +439,20 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 565.9, 442.3, 373.3 ps
+     - 569.0, 443.8, 373.8 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - 181.9, 133.3, 106.0 ps
+     - 179.5, 131.6, 104.7 ps
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run signoff-7; its sign-off run gives 565.9 ps at SS too). The top's registers are balanced against the
+run signoff-8; its sign-off run gives 569.0 ps at SS too). The top's registers are balanced against the
 tiles' registers, whose mean latency is taken for the slew at each tile's clock pin, so that this mean lies
 within about 4 ps of the mean over all registers of the macro. The registers at the ports are clocked
-within 14.8 ps of that mean at SS, against a bound of 44.4 ps (run signoff-7). Inside each tile the mean arrival is
-242.4 ps at SS with the same driver (run tile-4's database).
+within 28.2 ps of that mean at SS, against a bound of 44.4 ps (run signoff-8). Inside each tile the mean arrival is
+241.7 ps at SS with the same driver (run signoff-8).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
 mean arrival at which its data may still change, and an output's budget the time before the next mean
@@ -498,7 +542,7 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-signoff-7).
+signoff-8).
 
 Estimates and checks not made
 -----------------------------
@@ -506,7 +550,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 227 of 1,134 in the top (run signoff-7) and 36 of 104 in the tile (run tile-4). LVS
+DRC ran on sampled windows: 227 of 1,134 in the top and 36 of 104 in the tile (run signoff-8). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -515,6 +559,6 @@ memory's layout must be placed in them before tape-out. Standard cells and vias 
 share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
-The modulator's loop paths meet setup at SS with no exception: worst slack +45.1 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run signoff-7,
+The modulator's loop paths meet setup at SS with no exception: worst slack +56.7 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-8,
 ``runs/loop_paths.rpt``).

@@ -563,7 +563,9 @@ threshold voltage, the sizes below x1 (``xp``) and x1p5 included. Repair then gi
 needed, before detailed placement: slew is held to 60% of the 320 ps limit, and the timing repairs after
 the tree and at global route leave 10 ps of setup. Flip-flops, clock gates, buffers, ties and
 delay cells keep their size. On release 1.3's tile after the tree this took the tile's estimate at the
-workload from 22.89 to 20.69 mW with setup and hold as before (``runs/power-1.rst``). The top keeps x1 as its
+workload from 22.89 to 20.69 mW with setup and hold as before (``runs/power-1.rst``). In run signoff-8,
+sign-off read the tile at 20.945 mW (22.921 in release 1.3) and the top at 206.2 mW (243.3), the SRAMs' share
+falling from 41.4 to 20.0 mW. The top keeps x1 as its
 smallest size: with the ``xp`` cells free there, a port path missed setup at global route.
 
 The don't-use list is the kit's stock list plus ``DFFHQx4``, entry by entry:

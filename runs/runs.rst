@@ -217,6 +217,39 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 36,067 final
      - 4,969 (own cells)
+   * - signoff-8 (836d411)
+     - ``sdm_tile``
+     - 128
+     - GDS with the power recovery after the tree; sign-off: FAIL, setup -4.1 ps; stopped after the power check (20.85 mW)
+     - -4.1
+     - -4.1
+     - not read
+     - 0
+     - 0
+     - 40,271 after the tree
+     - not read
+   * - signoff-8
+     - ``sdm_tile``
+     - 128
+     - GDS with the power recovery, slew bound and 10 ps setup margin; sign-off: SIGNOFF PASS, 20.945 mW
+     - +29.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 41,016 placed
+     - 4,769
+   * - signoff-8
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes, with the SRAM clock gates; sign-off: SIGNOFF PASS, 206.21 mW; flat timing met (SS setup +3.3 ps)
+     - +2.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 37,643 final
+     - 5,082 (own cells)
 
 Records
 -------
@@ -238,6 +271,7 @@ Records
    signoff-6
    signoff-7
    power-1
+   signoff-8
    workload
    sine-depth
    mutants

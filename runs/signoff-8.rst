@@ -30,35 +30,6 @@ The fix (6d5b9fd): the repair after the recovery holds slews to 60% of the limit
 (``repair_design -slew_margin 40``), and the timing repairs after the tree and at global route leave 10 ps
 of setup (``TILE_SETUP_MARGIN``); the floorplan's repair keeps the stock margin of 0.
 
-Glitch power in the tile
-------------------------
-
-Sign-off's activity comes from a simulation without cell delays. ``make glitch`` (``scripts/glitch.sh``)
-replayed tile 0's ports, recorded from the workload, into release 1.4's signed-off tile netlist twice, once
-without delays and once with the TT delays that OpenSTA wrote from sign-off's database and SPEF (Icarus),
-over clocks 2001 to 3025 of the workload (64 frames of 16 clocks, in the steady state), and took power at TT
-from each run's toggles. Both replays gave the same outputs at every clock. Switching and internal power,
-in mW:
-
-::
-
-   unit                    cells  zero-delay   delayed   glitch   share  sign-off
-   mixer multipliers       12772       6.896    11.359    4.462   39.3%     6.639
-   adder trees             19681       7.788    10.797    3.009   27.9%     7.562
-     CIC                   11202       3.814     4.874    1.060   21.7%     3.706
-     interpolators          6270       3.119     4.722    1.603   34.0%     3.040
-     mixer sum              2209       0.855     1.201    0.346   28.8%     0.817
-   rest                     8563       6.758     7.978    1.219   15.3%     6.649
-   tile                    41016      21.443    30.133    8.690   28.8%    20.851
-
-The two halves of the window agree within 0.1 point (tile 28.9% and 28.8%). Glitching adds about 8.7 mW
-to each tile, 40% of sign-off's figure, most of it in the mixer's multipliers and the interpolators'
-adders. The replay filters pulses shorter than a cell's delay (Icarus's inertial delays), and OpenSTA
-charges every remaining transition as a full swing; which way the two errors add was not measured. Each
-delay is the mean of OpenSTA's minimum and maximum, and wire delays are folded into the load cells' arcs.
-Only tile 0, the TT corner and one window of 1,024 clocks (7.6% of the workload) were replayed. The first
-build's tile (836d411) read 9.09 mW (29.9%) in the same replay. No glitch fix is in release 1.4.
-
 make signoff at 6d5b9fd
 -----------------------
 
@@ -79,7 +50,7 @@ Every flow stage at 8 threads. The top's flow shared the machine with the tile's
 Sign-off
 --------
 
-Both levels gave SIGNOFF PASS. The tile's own figures came out as follows (``build/signoff/sdm_tile``):
+Both levels gave SIGNOFF PASS (``build/logs/signoff_NAME.log`` and ``build/signoff/NAME/report.json``):
 
 ::
 
@@ -155,4 +126,51 @@ is 18.6 mW, as before (modulator 9.97, sum tree 3.11, shared clock tree 2.04, fe
 0.97, ingress 0.39). LVT cells take 14.73 mW of the top's standard-cell power and SLVT 3.90; in the tile
 16.74 and 4.21.
 
-Still running when this record was first written: the own checks, the views and ``make release``.
+Glitch power in the tile
+------------------------
+
+Sign-off's activity comes from a simulation without cell delays. ``make glitch`` (``scripts/glitch.sh``)
+replayed tile 0's ports, recorded from the workload, into release 1.4's signed-off tile netlist twice, once
+without delays and once with the TT delays that OpenSTA wrote from sign-off's database and SPEF (Icarus),
+over clocks 2001 to 3025 of the workload (64 frames of 16 clocks, in the steady state), and took power at TT
+from each run's toggles. Both replays gave the same outputs at every clock. Switching and internal power,
+in mW:
+
+::
+
+   unit                    cells  zero-delay   delayed   glitch   share  sign-off
+   mixer multipliers       12772       6.896    11.359    4.462   39.3%     6.639
+   adder trees             19681       7.788    10.797    3.009   27.9%     7.562
+     CIC                   11202       3.814     4.874    1.060   21.7%     3.706
+     interpolators          6270       3.119     4.722    1.603   34.0%     3.040
+     mixer sum              2209       0.855     1.201    0.346   28.8%     0.817
+   rest                     8563       6.758     7.978    1.219   15.3%     6.649
+   tile                    41016      21.443    30.133    8.690   28.8%    20.851
+
+The two halves of the window agree within 0.1 point (tile 28.9% and 28.8%). Glitching adds about 8.7 mW
+to each tile, 40% of sign-off's figure, most of it in the mixer's multipliers and the interpolators'
+adders. The replay filters pulses shorter than a cell's delay (Icarus's inertial delays), and OpenSTA
+charges every remaining transition as a full swing; which way the two errors add was not measured. Each
+delay is the mean of OpenSTA's minimum and maximum, and wire delays are folded into the load cells' arcs.
+Only tile 0, the TT corner and one window of 1,024 clocks (7.6% of the workload) were replayed. The first
+build's tile (836d411) read 9.09 mW (29.9%) in the same replay. No glitch fix is in release 1.4.
+
+Own checks, views and release
+-----------------------------
+
+::
+
+   own checks      24 minutes, every check PASS (four-state 599 clocks; scan shift on both levels; flat timing
+                   SS func setup +3.3 ps, hold +26.4; FF func hold +7.9; SS and FF shift hold +26.4 and +7.9;
+                   loop paths +56.7 ps over 385 endpoints; SLVT tile 21.2%, top 21.5%; floorplan 90 of 90)
+   views           14 minutes, exit 0
+   SIGNOFF_ALL PASS at 18:20 UTC; make signoff 5 hours 10 minutes (wall clock of /usr/bin/time)
+   tile --release  SIGNOFF PASS, 28 checks, 39 minutes at -j 4, 14:35 to 15:14, after the tile's --record run
+                   and beside the top's ECO
+   top --release   SIGNOFF PASS, 30 checks, 37 minutes at -j 8, 18:22 to 18:59, after make signoff
+
+The flat timing's worst setup paths are the same kind as sign-off's: inputs to clock gates' enables
+(``in_tag[2]`` to ``carrier[0].buffer/count_gate`` +3.3 ps, to ``ingress/next_slot_gate`` +7.8 ps).
+``runs/signoff.csv`` and ``runs/loop_paths.rpt`` are this run's.
+
+Not done in this run: a glitch fix, and any change for the top's setup margin.

@@ -10,66 +10,89 @@ an APB register file.
 
 ![Routed top level](runs/saimaa_sdm_routed.png)
 
-The routed top level of run signoff-7 (final database, `make top-image TOP_STAGE=6_final`, scaled to 1,200
+The routed top level of run signoff-8 (final database, `make top-image TOP_STAGE=6_final`, scaled to 1,200
 pixels): the SRAM bank and ingress at the west edge, two rows of four tiles either side of the spine, and
 the modulator at the east end.
 
 ## Status
 
-Release 1.3 is commit e59a6aa (tag `v1.3`), from run signoff-7 (`runs/signoff-7.rst`): `make signoff` at
-e59a6aa ended `SIGNOFF_ALL PASS`. Both levels gave SIGNOFF PASS with `--record` (tile 27 checks, top 29
-checks), every own check passed on the final netlists (flat timing met at SS and FF in both modes, scan
-shift, four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
-`signoff run --release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks, top 30). Both
-levels now hold at least +5 ps of setup and hold at sign-off: tile +25.0 and +7.1 ps, top +10.9 and
-+12.0 ps. The figures in the table below are those of run signoff-7 unless a row names another run;
-`runs/signoff.csv` holds them.
+Release 1.4 is commit 6d5b9fd, from run signoff-8 (`runs/signoff-8.rst`). `make signoff` at 6d5b9fd, in a
+new clone with an emptied build folder, ended `SIGNOFF_ALL PASS`. Both levels gave SIGNOFF PASS with
+`--record` (tile 27 checks, top 29 checks), every own check passed on the final netlists (flat timing, scan shift,
+four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
+`signoff run --release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks, top 30
+checks). At sign-off the tile holds +29.4 ps of setup and +6.1 ps of hold, and the top +2.1 and +11.1 ps,
+below the +5 ps of setup aimed at (see Open). The figures in the table below are those of run signoff-8
+unless a row names another run; `runs/signoff.csv` holds them.
 
-How run signoff-7 was made: its build folder was a copy of run signoff-6's, whose stages were made from an
-emptied folder. `make signoff` at e59a6aa kept every stage up to the top's routed database (their inputs'
-content is the same at e59a6aa and at 86c194b) and ran the top's ECO and final stages, both sign-off runs,
-the own checks and the views. Every flow stage runs at 8 threads (`NUM_CORES` in each level's
-configuration).
+Power at the sustained workload is 206.2 mW for the top, against the target of at most 219.0 mW (10% below
+release 1.3's 243.3 mW), with each tile counted at its own run's 20.945 mW (22.921 mW in release 1.3).
+Run power-1 (`runs/power-1.rst`) found where release 1.3's power went, and two changes followed, both in
+836d411 and 6d5b9fd:
 
-Against run signoff-6 (setup +3.7 ps at the top), one cause was fixed: every ECO session had read the SDC
-that the flow writes after the tree, which keeps the register that the port budgets count from as chosen on
-estimated wires, while sign-off chooses it again on the extracted layout. The ECO read run signoff-6's
-database at +9.0 ps of setup where sign-off read +3.7 ps. Each ECO session now reads the project's SDC again
-on the extracted wires, and the ECO's last figures and sign-off's agree to 0.2 ps (setup +10.7 against
-+10.9, hold +12.0 against +12.0). Earlier releases: 1.2 (86c194b, tag `v1.2`, signed off, top setup
-+3.7 ps), 1.1 (b733cb1, tag `v1.1`, signed off by `signoff run --release`, but the project's flat timing
-missed setup by 3.1 ps) and 1.0 (1f79323, tag `v1.0`, not signed off).
+- Each SRAM is clocked through a clock gate on its chip enable. The SRAM's Liberty model charges every clock
+  edge whether the SRAM is enabled or not, and at the workload each SRAM is enabled in 12% of cycles.
+- The tile's flow downsizes every logic cell after the tree, the sizes below x1 included, and repair gives
+  drive back where slew (60% of the limit) and timing (10 ps of setup) need it.
 
-CI (`bash .ci/run`, empty HOME) passed in 1075 s on a clean clone of a0a7f5f (the records after the
-release commit e59a6aa). The RTL is frozen at commit fa1fb35. To rebuild the release, check out `v1.3`, make `build/` a link
-to an empty folder outside the checkout, and run `make signoff`, then `make release`: about 5 hours 10
-minutes for `make signoff` on this machine (15 cores, 48 GB; run signoff-6's stage times with run
-signoff-7's ECO stage of 127 minutes) and about 1 hour 10 minutes for `make release` (tile about 31 and top 36 minutes in run signoff-7), with the tile's
-sign-off beside the top's flow and nothing else beside the top's sign-off, which needs about 34 GB.
+| Top, mW | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Clock network | 3.639 | 3.455 |
+| Registers | 3.731 | 3.718 |
+| Combinational | 11.224 | 11.458 |
+| Tiles (eight, each at its own run's figure) | 183.37 | 167.56 |
+| SRAMs (2 mW each assumed, plus Liberty pin power) | 41.38 | 20.02 |
+| Total (`power_mw`) | 243.34 | 206.21 |
+
+The breakdown by unit, component and threshold voltage is in `runs/signoff-8.rst` and the integration
+notes; `make power-report` writes it from a build.
+
+Sign-off's power takes its activity from a simulation without cell delays, so it holds no glitch power.
+A delay-annotated replay of tile 0 over 1,024 clocks of the workload (`make glitch` on run signoff-8's
+tile) read 21.44 mW of switching and internal power without delays and 30.13 mW with them, so glitching adds
+about 8.7 mW to each tile (28.8% of the delayed figure), 4.5 mW of it in the mixer's multipliers. Counted
+for eight tiles from tile 0 alone, that is about 70 mW that the sign-off figure does not hold.
+
+Run signoff-8 is the second build of release 1.4. The first, at 836d411, failed the tile's sign-off by
+4.1 ps of setup on a path through two downsized cells with slow slews, and was stopped; 6d5b9fd bounds the
+slew after the recovery and leaves 10 ps of setup in the tile's repairs. Earlier releases: 1.3 (e59a6aa,
+signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb1, signed off by
+`signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0 (1f79323, not signed
+off).
+
+CI (`bash .ci/run`, empty HOME) passed in 1991 s on a clean clone of 48de0fd, beside the top's ECO stage.
+The RTL was frozen at commit fa1fb35; release 1.4's one RTL change since, the SRAM clock gate, has the
+breakdown as its reason (specification, Power). To rebuild the release, run `git checkout 6d5b9fd`, make
+`build/` a link to an empty folder outside the checkout, and run `make signoff`, then `make release`. In run
+signoff-8 on this machine (15 cores, 48 GB) `make signoff` took 5 hours 10 minutes: the tile's flow 47 minutes,
+the top's flow 174 (56 to its routed database, 114 for the ECO's two passes and one retry, beside the
+tile's release run, a CI run and the glitch replay), the top's sign-off 49 minutes at -j 8, the own checks
+24 and the views 14, with the tile's sign-off (30 minutes at -j 4) beside the top's flow. The release runs
+took 39 minutes for the tile (beside the top's ECO) and 37 minutes at -j 8 for the top.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Egress throughput | 4 bits every clock | 4.000 bits per clock, 12,800 clocks, 51,200 bits compared, 0 mismatches | bench run `workload` (`runs/workload.rst`), run signoff-3 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-7 |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-8 |
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
-| Mutants caught | the limits' bars | tile passed; top 96.7%, control 100% (one survivor, see Open) | run signoff-7 |
-| Coverage, lines and branches | at least 90% | tile passed; top 99.8% and 99.3% | run signoff-7 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | run signoff-7 (e59a6aa) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew 14.8 ps at SS (at most 44.4); `--release` SIGNOFF PASS, 30 checks | run signoff-7 (e59a6aa) |
-| Tile setup and hold, SS and FF, 5% OCV | at least 0 | setup +25.0 ps, hold +7.1 ps | run signoff-7 |
-| Top setup and hold, SS and FF, both modes | at least 0 | setup +10.9 ps (SS, `column[0].column_sum` to the sum tree), hold +12.0 ps (FF) | run signoff-7 |
-| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +9.6 ps, hold +25.1 ps; FF func hold +8.3 ps; SS shift hold +25.1 ps; FF shift hold +8.3 ps; all met | `scripts/flat_timing.sh`, run signoff-7 |
-| Modulator loop paths, no exception (own script) | met | worst +45.1 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`) | `scripts/loop_paths.tcl`, `make loop-report`, run signoff-7 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.44%, VSS 0.43%; top VDD 1.38%, VSS 1.58% | run signoff-7 |
-| DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-7 |
+| Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | run signoff-8 |
+| Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | run signoff-8 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | run signoff-8 (6d5b9fd) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew 28.2 ps at SS (at most 44.4); `--release` SIGNOFF PASS, 30 checks | run signoff-8 (6d5b9fd) |
+| Tile setup and hold, SS and FF, 5% OCV | at least 0 (+5 aimed at) | setup +29.4 ps (SS), hold +6.1 ps (FF) | run signoff-8 |
+| Top setup and hold, SS and FF, both modes | at least 0 (+5 aimed at) | setup +2.1 ps (SS, `in_tag[2]` to the enable of `carrier[0].buffer/count_gate`, below the +5 aimed at), hold +11.1 ps (FF) | run signoff-8 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +3.3 ps (`in_tag[2]` to a clock gate's enable), hold +26.4 ps; FF func hold +7.9 ps; SS shift hold +26.4 ps; FF shift hold +7.9 ps; all met | `scripts/flat_timing.sh`, run signoff-8 |
+| Modulator loop paths, no exception (own script) | met | worst +56.7 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`) | `scripts/loop_paths.tcl`, `make loop-report`, run signoff-8 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.36%, VSS 0.42%; top VDD 1.07%, VSS 1.25% | run signoff-8 |
+| DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-8 |
 | Tile outline | 3:2 at 56%, at most 9,604 um² | 120.096 x 79.968 um (9,603.8 um²) | run signoff-3 |
 | Top die | derived from the tile, at most 110,734 um² | 624.240 x 177.390 um (110,734 um²) | run signoff-3 |
-| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 39,689 routed (5,057 um²) | run signoff-7 |
-| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,526 synthesized, 36,067 in the final top (4,969.0 um²) | run signoff-7 |
-| SLVT share | at most 35% | tile 22.1%, top 22.2% | `scripts/check_vt_share.tcl`, run signoff-7 |
-| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-7 (shift passed; top chain lengths from run signoff-3) |
-| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-7 |
-| Power at the workload | recorded | top 243.3 mW (tiles at 22.92 mW each) | run signoff-7 |
+| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 41,016 placed and routed (4,769 um², 5,057 in release 1.3) | run signoff-8 |
+| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,534 synthesized, 37,643 in the final top (5,082.2 um²) | run signoff-8 |
+| SLVT share | at most 35% | tile 21.2%, top 21.5% | `scripts/check_vt_share.tcl`, run signoff-8 |
+| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-8 |
+| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-8 |
+| Power at the workload | top at most 219.0 mW | top 206.2 mW (release 1.3: 243.3), tile 20.945 mW (22.921) | run signoff-8 |
 
 The tile is 1.7 times its planned cell count at the smallest sine-table depth that the plan accepts (128).
 The planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers and the unrolled CIC
@@ -79,21 +102,35 @@ cut.
 
 ## Open
 
-- Margin: the +5 ps aimed at is met on both levels at sign-off (run signoff-7). The tightest are the tile's
-  hold (+7.1 ps) and the top's FF flat hold (+8.3 ps); the top's worst setup is the sum tree's first stage
-  (+10.9 ps), then the input paths from `in_tag` through the ingress's slot decode (+9.6 ps in flat
-  timing), whose `in_tag` stems carry hold buffers that the long decode paths share.
-- The port step's rule that brings a register capturing an input path with little setup to the mean (within
-  8 ps) found no register in run signoff-7: it asks for 40 ps of hold at the register's D pin, and
-  `carrier[5].buffer/hold` and `carrier[4].buffer/hold` had 33.6 and 37.8 ps after pass 1. The setup repair
-  closed those paths instead. The rule has not been exercised.
+- Glitch power: sign-off's figure leaves it out. A delay-annotated replay of tile 0 (`make glitch`, run
+  signoff-8) read 8.7 mW a tile more with delays than without (28.8% of the delayed figure, 39% in the
+  multipliers). The mixer's multipliers and the interpolators' adder trees glitch most. No glitch fix is in
+  release 1.4, and none is claimed.
+- Synthesis with the sizes below x1 allowed (ABC) read 17.40 mW for the tile after the tree (run power-1),
+  against 20.69 mW for the downsizing that was adopted, but the smaller netlist sizes a smaller outline at the
+  56% utilization that the floorplan holds, and the outline and die stay as in release 1.3. Not adopted.
+- The top keeps x1 as its smallest size: with the `xp` cells free, a port path from `in_tag` missed setup by
+  7.0 ps at global route (run power-1). Not pursued further.
+- Margin: the +5 ps of setup and hold aimed at is met in the tile (+29.4 and +6.1 ps) and for the top's
+  hold (+11.1 ps), but not for the top's setup (+2.1 ps, run signoff-8). The top's worst setup path runs from
+  `in_tag[2]` through the ingress's slot decode to the enable of the clock gate `carrier[0].buffer/count_gate`.
+  The input budget counts from the register that sign-off takes as the clock's mean (609.8 ps at SS),
+  while the gate's clock pin sits ahead of its leaf buffers (460.2 ps), so that path has 150 ps less than a
+  path to a register. The ECO read +6.4 ps on the same database. Release 1.3 read +10.9 ps on the sum tree's
+  first stage. Not closed in release 1.4.
 - The sum tree's first adder sits between the column sums and its register (run signoff-4: adder at
   x = 302 um, register at 507 um), so one cycle carries two long wires; the ECO buffers it. Scan flip-flops
-  cannot be upsized by repair, since SDF* is kept from synthesis by the don't-use list (a column-sum SDFHx1
-  drove 12 fF at 160 ps of slew in the branch build). Not changed.
+  cannot be upsized by repair, since `SDF*` stays on the don't-use list (specification, Power); a column-sum
+  SDFHx1 drove 12 fF at 160 ps of slew in the branch build. Not changed.
 - The ECO stage's first incremental route of a pass stops now and then with DRT-1231 on an untouched
-  register pin (runs signoff-2, signoff-3, signoff-6 and signoff-7, on `config_crossing/copy_frequency[228]`
-  SI in the last two) and routes clean on the retry that unroutes that pin's net. The cause was not found.
+  register pin (runs signoff-2, signoff-3, signoff-6, signoff-7 and signoff-8, in the last on
+  `registers/carrier[5].frequency_value[31]` SE) and routes clean on the retry that unroutes that pin's net.
+  The cause was not found.
+- The locked clock-gate model `tb/models/ICGx1_ASAP7_75t_L.v` latches its enable by a nonblocking
+  assignment. Under Verilator, with the SRAMs behind clock gates, the workload then fails at clock 85, since
+  the SRAMs sample their address after it has moved on. Sign-off's bench builds its own model from the
+  Liberty and passes, and the project's Icarus benches (four-state, scan shift) pass with the locked model;
+  the glitch replay compiles its own model (`scripts/glitch_clock_gate.v`).
 - One top mutant (`status_crossing.take` inverted) and three tile mutants survive; `doc/verification.rst`
   (Known gaps) gives why no test at the ports can see them.
 - The clock-slew fix in the clock-tree hook counts the same pins after acting as before (85 in run
@@ -129,6 +166,8 @@ sign-off command `signoff`, which is the project's sign-off: only `SIGNOFF PASS`
 | `make loop-report` | the modulator's loop paths at SS from the final top, with the check that no exception covers them |
 | `make own-checks` | four-state, scan shift, flat timing, loop paths, SLVT share and floorplan checks on the final databases |
 | `make top-eco` | the top's ECO stage on its routed database |
+| `make power-report` | power by unit, group, component and threshold voltage of both levels, and the clock gates' enable rates, into `build/power/` |
+| `make glitch` | the tile's glitch power: tile 0's workload ports replayed into the signed-off tile netlist with and without its TT delays |
 | `make check-model`, `make vectors` | model self-tests and latency table; regenerates `tests/cases/` |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` the bench, the mutants, the coverage |
 | `make tile-placed`, `make top-placed` | each level from synthesis through placement |
@@ -137,10 +176,9 @@ sign-off command `signoff`, which is the project's sign-off: only `SIGNOFF PASS`
 The test command is `bash .ci/run`, which installs what it needs and calls `make ci`. Every flow stage runs
 at 8 threads, set in `flow/*/config.mk`; results repeat exactly only at that count. A stage runs again only
 when the content of its inputs (or of an earlier stage's) has changed, so `make signoff` on a built folder
-redoes only what changed. From an empty `build/`, on this machine (15 cores, runs signoff-2 and signoff-3): the tile 45
-to 47 minutes to its abstract, the top about 50 minutes to its routed database, the ECO stage 35 to 65
-minutes a pass (104 minutes for two in signoff-3, beside other runs; 127 minutes for three, one retry
-included, in signoff-7), the top's sign-off run 33 to 36 minutes
-at -j 8 (DRC most of it), the tile's 25 to 30 minutes beside the top's flow, the own checks and views about half an hour. Two sign-off runs at once, or
+redoes only what changed. From an empty `build/`, on this machine (15 cores, run signoff-8): the tile 47
+minutes to its abstract, the top about 56 minutes to its routed database, the ECO stage 35 to 65 minutes a
+pass, the top's sign-off run 35 to 49 minutes at -j 8 (DRC and mutants most of it), the tile's about 30
+minutes beside the top's flow, the own checks and views about 40 minutes. Two sign-off runs at once, or
 one beside CI, run the machine out of memory. Keep `build/` a
 link to a folder outside the checkout.
