@@ -60,7 +60,8 @@ signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb
 `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0 (1f79323, not signed
 off).
 
-CI (`bash .ci/run`, empty HOME) passed in 1991 s on a clean clone of 48de0fd, beside the top's ECO stage.
+CI (`bash .ci/run`, empty HOME) passed in 1499 s on a clean clone of db7ab56 (1991 s on 48de0fd, beside the
+top's ECO stage).
 The RTL was frozen at commit fa1fb35; release 1.4's one RTL change since, the SRAM clock gate, has the
 breakdown as its reason (specification, Power). To rebuild the release, run `git checkout 6d5b9fd`, make
 `build/` a link to an empty folder outside the checkout, and run `make signoff`, then `make release`. In run
