@@ -524,9 +524,10 @@ flip-flop more than 15 ps before the mean BUFx2 stages ahead of its clock pin, a
 buffer. Before that, each ECO pass brings the taps again to the tiles' registers on extracted wires: a tap
 whose registers' mean is more than half a stage (8.25 ps) before the tiles' gets BUFx12f stages ahead of it,
 one at a time, at most three. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
-the router's patches from the database in memory). Where the flow's extracted slack is under 5 ps or a clock
-pin misses its slew limit, a pass works against the extracted parasitics: it repeats both clock fixes,
-repairs slew, setup and hold with margins of 10 and 12 ps, moves only new and resized cells (each with a
+the router's patches from the database in memory). Where the flow's extracted slack is under 10 ps of setup or 5 ps of
+hold, or a clock pin misses its slew limit, a pass works against the extracted parasitics: it repeats both
+clock fixes, repairs slew, setup with a margin of 15 ps and hold with a margin of 12 ps, the hold repair
+keeping the 15 ps of setup, moves only new and resized cells (each with a
 site clear either side), and routes again the nets on their pins. Where the router stops on a pin without
 an access point (DRT-1231), the pass is run again in a new session with the nets on the named pins unrouted
 too, at most twice, and then once with every signal wire removed and routed again along the guides. A
@@ -543,7 +544,13 @@ estimated wires: on run signoff-6's final database the ECO read +9.0 ps of setup
 sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In run signoff-7 the ECO's
 last extraction read +10.7 ps of setup and +12.0 ps of hold, sign-off +10.9 and +12.0 ps. The setup repair,
 not the port step, closes the input paths behind the ingress slot decode (``in_tag`` to
-``carrier[5].buffer/hold``).
+``carrier[5].buffer/hold``). In run signoff-8 the ECO's last extraction read +6.4 ps of setup and sign-off
++2.1 ps, on ``in_tag[2]`` to the enable of the clock gate ``carrier[0].buffer/count_gate``, whose clock pin
+sits about 150 ps ahead of the mean register. The second pass's hold repair, which then had no setup margin,
+had put a hold buffer between the port and its input buffer, ahead of all ten loads, for the late ingress
+registers among them. The hold repair now keeps the setup repair's margin, so it buffers only the loads that
+need it; and the goal of 10 ps of setup covers the 4.3 to 5.3 ps by which sign-off, counting from its own
+mean register, read the input paths below the flow's last extraction (runs signoff-6 and signoff-8).
 
 Power
 ~~~~~

@@ -46,7 +46,12 @@ balance_ports eco_pass$pass_number 15
 count_port_budgets
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# Hold repair keeps the setup margin too, as the flow's own repairs do (SETUP_SLACK_MARGIN). Without it, run
+# signoff-8's second pass put a hold buffer between in_tag[2] and its input buffer, ahead of all ten loads,
+# and took the path to the clock gate carrier[0].buffer/count_gate from +29.4 to +9.2 ps in the pass's own
+# view (+2.1 ps at sign-off); with it, the same pass on the same database buffered the late loads only and
+# the worst setup stayed at +12.0 ps, with the same hold (+12.2 ps).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # legalize what changed
 foreach inst $locked {
