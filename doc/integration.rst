@@ -6,7 +6,7 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-8 (``runs/signoff-8.rst``, commit 6d5b9fd), the database of release
+The figures below come from run signoff-9 (``runs/signoff-9.rst``, commit 0e14b55), the database of release
 1.4, built from an emptied build folder and signed off on both levels, where this document names that run.
 Figures that name run signoff-2 or run tile-4 were not measured again: the floorplan and the pin placement
 have not changed since run signoff-2, and the tile's outline and pins are those of run tile-4. Power and IR
@@ -18,7 +18,7 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. In run signoff-8 ``make views`` took 14 minutes at 4 threads, most of it
+ends with ``make views``. In run signoff-9 ``make views`` took 14 minutes at 4 threads, most of it
 in its openroad sessions (13 minutes in run signoff-2).
 
 .. list-table::
@@ -101,11 +101,11 @@ Outline and pins
 ----------------
 
 The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-8). The tile is
+runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-9). The tile is
 120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run signoff-8 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-9 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -355,25 +355,25 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - 1.07% (7.48 mV)
      - ``carrier[6].tile``
      - 2.0%
-     - signoff-8
+     - signoff-9
    * - top
      - VSS
      - 1.25% (8.76 mV)
      - ``carrier[0].tile``
      - 2.0%
-     - signoff-8
+     - signoff-9
    * - tile
      - VDD
      - 0.36% (2.49 mV)
      - ``mixer``
      - 1.0%
-     - signoff-8
+     - signoff-9
    * - tile
      - VSS
      - 0.42% (2.95 mV)
      - ``mixer``
      - 1.0%
-     - signoff-8
+     - signoff-9
 
 Added up, the drops are 1.43% on VDD and 1.67% on VSS against the 3% limit.
 
@@ -382,7 +382,7 @@ Power
 
 The figures are sign-off's, at TT, on the sustained workload of 12,800 clocks, with each tile counted at its
 own run's figure and each SRAM at its Liberty pin power plus the 2 mW that the power set-up assumes for its
-array. The macro draws 206.2 mW (run signoff-8), of which the eight tiles take 167.6 mW at 20.945 mW each.
+array. The macro draws 206.2 mW (run signoff-9), of which the eight tiles take 167.6 mW at 20.945 mW each.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ array. The macro draws 206.2 mW (run signoff-8), of which the eight tiles take 1
      - 3.718
    * - Combinational
      - 11.224
-     - 11.458
+     - 11.460
    * - Tiles
      - 183.37
      - 167.56
@@ -420,7 +420,8 @@ model charges 1.345 pJ to every clock edge, so an SRAM clocked in every cycle wo
 than in the workload (a figure from the Liberty, not a run).
 
 Sign-off's activity comes from a simulation without cell delays, so these figures hold no glitch power. A
-delay-annotated replay of tile 0 over 1,024 clocks of the workload (``make glitch``, run signoff-8) read
+delay-annotated replay of tile 0 over 1,024 clocks of the workload (``make glitch``, run signoff-8, whose tile
+is the same as run signoff-9's) read
 21.44 mW of switching and internal power without delays and 30.13 mW with them: glitching adds about
 8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. The chip's power budget should allow for it.
 
@@ -439,7 +440,7 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 569.0, 443.8, 373.8 ps
+     - 569.1, 443.8, 373.8 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
@@ -448,11 +449,11 @@ Clocks and port timing
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run signoff-8; its sign-off run gives 569.0 ps at SS too). The top's registers are balanced against the
+run signoff-9; its sign-off run gives 569.1 ps at SS too). The top's registers are balanced against the
 tiles' registers, whose mean latency is taken for the slew at each tile's clock pin, so that this mean lies
 within about 4 ps of the mean over all registers of the macro. The registers at the ports are clocked
-within 28.2 ps of that mean at SS, against a bound of 44.4 ps (run signoff-8). Inside each tile the mean arrival is
-241.7 ps at SS with the same driver (run signoff-8).
+within 14.3 ps of that mean at SS on ``clk``, against a bound of 44.4 ps, and within 28.2 ps on ``pclk``, against
+500 ps (run signoff-9). Inside each tile the mean arrival is 241.7 ps at SS with the same driver (run signoff-9).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
 mean arrival at which its data may still change, and an output's budget the time before the next mean
@@ -464,27 +465,27 @@ arrival that the parent needs.
    * - Ports
      - Clock
      - Budget in ``func``
-     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min
+     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min (``make views``, run signoff-9)
    * - ``in_valid``, ``in_tag``, ``in_data``
      - ``clk``
      - 400 ps input delay
-     - 987.6 and 511.1 ps
+     - 1008.8 and 529.3 ps
    * - ``in_ready``
      - ``clk``
      - 400 ps output delay
-     - -187.6 and -511.1 ps
+     - -208.8 and -529.3 ps
    * - ``out_valid``, ``out_bits``
      - ``clk``
      - 310 ps output delay
-     - -277.6 and -511.1 ps
+     - -298.8 and -529.3 ps
    * - ``apb_*`` inputs
      - ``pclk``
      - 4.0 ns input delay
-     - 4198.3 and 163.3 ps
+     - 4197.0 and 162.0 ps
    * - ``apb_*`` outputs
      - ``pclk``
      - 4.0 ns output delay
-     - 3801.7 and -163.3 ps
+     - 3803.0 and -162.0 ps
 
 The budgets hold with a BUFx2 (LVT) driver at every input and 5 fF of load at every output (10 fF on the
 APB ports). The scan ports on ``clk`` have 0.3 ns in ``func`` and 4.0 ns in ``shift``, and
@@ -542,7 +543,7 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-signoff-8).
+signoff-9).
 
 Estimates and checks not made
 -----------------------------
@@ -550,7 +551,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 227 of 1,134 in the top and 36 of 104 in the tile (run signoff-8). LVS
+DRC ran on sampled windows: 227 of 1,134 in the top and 36 of 104 in the tile (run signoff-9). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -560,5 +561,5 @@ share are written twice in the merged GDS with the same shapes. ``make views`` c
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
 The modulator's loop paths meet setup at SS with no exception: worst slack +56.7 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run signoff-8,
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-9,
 ``runs/loop_paths.rpt``).

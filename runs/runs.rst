@@ -250,6 +250,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 37,643 final
      - 5,082 (own cells)
+   * - signoff-9
+     - ``sdm_tile``
+     - 128
+     - GDS, the same as run signoff-8's tile; sign-off: SIGNOFF PASS, 20.945 mW
+     - +29.4
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 41,016 placed
+     - 4,769
+   * - signoff-9
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes whose hold repair keeps the setup margin; sign-off: SIGNOFF PASS, 206.21 mW; flat timing met (SS setup +13.2 ps)
+     - +12.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 37,649 final
+     - 5,083 (own cells)
 
 Records
 -------
@@ -272,6 +294,7 @@ Records
    signoff-7
    power-1
    signoff-8
+   signoff-9
    workload
    sine-depth
    mutants

@@ -1,19 +1,19 @@
 name,figure,value
 saimaa_sdm,bench_egress_bits_per_cycle,4
 saimaa_sdm,bench_latency_cycles,59
-saimaa_sdm,cell_area_um2,5082.19
+saimaa_sdm,cell_area_um2,5082.63
 saimaa_sdm,core_area_um2,107290
 saimaa_sdm,die_area_um2,110734
 saimaa_sdm,excepted_endpoints,1584
 saimaa_sdm,exceptions,16
-saimaa_sdm,hold_slack_ns,0.011079
+saimaa_sdm,hold_slack_ns,0.010969
 saimaa_sdm,max_delays_ns,0.8889
 saimaa_sdm,period_ns,0.8889
-saimaa_sdm,power_mw,206.206
-saimaa_sdm,setup_slack_ns,0.002069
+saimaa_sdm,power_mw,206.209
+saimaa_sdm,setup_slack_ns,0.011972
 saimaa_sdm,synth_cells,29534
 saimaa_sdm,timed_endpoints,17286
-saimaa_sdm,wire_length_um,274982
+saimaa_sdm,wire_length_um,275010
 sdm_tile,bench_egress_bits_per_cycle,4
 sdm_tile,bench_latency_cycles,59
 sdm_tile,cell_area_um2,4769.44
