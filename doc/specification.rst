@@ -550,7 +550,8 @@ sits about 150 ps ahead of the mean register. The second pass's hold repair, whi
 had put a hold buffer between the port and its input buffer, ahead of all ten loads, for the late ingress
 registers among them. The hold repair now keeps the setup repair's margin, so it buffers only the loads that
 need it; and the goal of 10 ps of setup covers the 4.3 to 5.3 ps by which sign-off, counting from its own
-mean register, read the input paths below the flow's last extraction (runs signoff-6 and signoff-8).
+mean register, read the input paths below the flow's last extraction (runs signoff-6 and signoff-8). In run
+signoff-9 the ECO's last extraction read +16.3 ps of setup and +11.9 ps of hold, sign-off +12.0 and +11.0 ps.
 
 Power
 ~~~~~

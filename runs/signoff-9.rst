@@ -148,10 +148,10 @@ Own checks, views and release
                    SS func setup +13.2 ps, hold +26.4; FF func hold +7.9; SS and FF shift hold +26.4 and +7.9;
                    loop paths +56.7 ps over 385 endpoints; SLVT tile 21.2%, top 21.5%; floorplan 90 of 90)
    tile --release  SIGNOFF PASS, 28 checks, 27 minutes at -j 4, 00:11 to 00:39, beside the own checks and views
-   top --release   started at 00:36 at -j 8, running when this was written
+   top --release   SIGNOFF PASS, 30 checks, 36 minutes at -j 8, 00:36 to 01:12, the first three beside the tile's
 
 ``runs/signoff.csv`` and ``runs/loop_paths.rpt`` are this run's. The two ``--release`` runs were started by
 hand with the commands of the Makefile's ``release`` target, the tile's as soon as its ``--record`` run had
-ended and the top's after ``make signoff``.
+ended and the top's after ``make signoff``. ``signoff lock`` passed in the run's clone.
 
 Not done in this run: a glitch fix.

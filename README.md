@@ -20,8 +20,8 @@ Release 1.4 is commit 0e14b55, from run signoff-9 (`runs/signoff-9.rst`). `make 
 new clone with an emptied build folder, ended `SIGNOFF_ALL PASS`. Both levels gave SIGNOFF PASS with
 `--record` (tile 27 checks, top 29 checks), every own check passed on the final netlists (flat timing, scan shift,
 four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
-`signoff run --release` at the same commit gave SIGNOFF PASS on the tile (28 checks); the top's release
-run was still running when this was written. At sign-off the tile holds +29.4 ps of setup and +6.1 ps of hold, and the top +12.0 and +11.0 ps,
+`signoff run --release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks, top 30
+checks). At sign-off the tile holds +29.4 ps of setup and +6.1 ps of hold, and the top +12.0 and +11.0 ps,
 so both levels hold the +5 ps aimed at. The figures in the table below are those of run signoff-9 unless a
 row names another run; `runs/signoff.csv` holds them.
 
@@ -79,8 +79,8 @@ the top's flow 158 (60 to its routed database, 94 for the ECO's two passes and o
 beside the ECO; a trial of the new ECO stage on run signoff-8's routed top ran beside the tile's flow and the
 top's first hour), the top's sign-off 31 minutes
 at -j 8, the own checks 17 and the views 14, with the tile's sign-off (32 minutes at -j 4) beside the top's
-flow. The release runs took 27 minutes for the tile (at -j 4, beside the own checks and views) and the top's
-release run was still running.
+flow. The release runs took 27 minutes for the tile (at -j 4, beside the own checks and views) and 36 minutes
+at -j 8 for the top (its first three minutes beside the tile's).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -119,7 +119,8 @@ levels (tile +29.4 and +6.1 ps, top +12.0 and +11.0 ps, run signoff-9), SIGNOFF 
 `--release` on both levels, every own check, `signoff lock`.
 
 - Glitch power: sign-off's figure leaves it out. A delay-annotated replay of tile 0 (`make glitch`, run
-  signoff-8, whose tile is the same as run signoff-9's: same sign-off figures, cells and wire length) read 8.7 mW a tile more with delays than without (28.8% of the delayed figure, 39% in the
+  signoff-8, whose tile is the same as run signoff-9's: same sign-off figures, cells and wire length) read
+  8.7 mW a tile more with delays than without (28.8% of the delayed figure, 39% in the
   multipliers). The mixer's multipliers and the interpolators' adder trees glitch most. No glitch fix is in
   release 1.4, and none is claimed.
 - Synthesis with the sizes below x1 allowed (ABC) read 17.40 mW for the tile after the tree (run power-1),
