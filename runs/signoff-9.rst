@@ -154,4 +154,13 @@ Own checks, views and release
 hand with the commands of the Makefile's ``release`` target, the tile's as soon as its ``--record`` run had
 ended and the top's after ``make signoff``. ``signoff lock`` passed in the run's clone.
 
+``make release`` itself, at the same commit, was started afterwards (01:17) in the run's clone while a CI run
+on a clean clone of 8aa9674 (a commit of run records only) was running. Its tile run overlapped the CI run's
+Verilator builds; at the top's start the machine ran out of memory (46 of 47 GB used), the tile run's IR
+check stopped with ``verilator had not finished after 60 minutes``, and the ``make release`` run was stopped
+at 02:10 without a verdict. It emptied ``build/signoff/sdm_tile.release`` first, so the tile's passing
+release report of 00:39 is kept only in that run's log. The CI run on 8aa9674 was slowed by the same
+shortage; see the README for its result. Sign-off runs beside CI had run the machine out of memory before,
+and the README says so.
+
 Not done in this run: a glitch fix.

@@ -29,8 +29,9 @@ Run signoff-8's build at 6d5b9fd reached the same power and passed sign-off on b
 +2.1 ps of setup at the top: the ECO's hold repair, which had no setup margin, put a hold buffer between
 `in_tag[2]` and its input buffer, ahead of the enable of a clock gate whose clock pin sits 150 ps ahead of
 the mean register. 0e14b55 gives that hold repair the ECO's setup margin (now 15 ps) and raises the ECO's
-setup goal to 10 ps; nothing before the ECO changed, and the tile and the routed top came out identical to
-run signoff-8's. That build is not the release.
+setup goal to 10 ps; nothing before the ECO changed: the tile gave run signoff-8's sign-off figures to the
+last digit, and the top's routed database before the ECO was byte for byte run signoff-8's. That build is
+not the release.
 
 Power at the sustained workload is 206.2 mW for the top, against the target of at most 219.0 mW (10% below
 release 1.3's 243.3 mW), with each tile counted at its own run's 20.945 mW (22.921 mW in release 1.3);
@@ -70,7 +71,9 @@ signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb
 off).
 
 CI (`bash .ci/run`, empty HOME) passed in 1448 s on a clean clone of 0e14b55, beside the top's ECO stage;
-the commits after it change only the README and the run records.
+the commits after it change only the README, the documents and the run records. A second CI run, on
+8aa9674, shared the machine with a `make release` run that ran it out of memory (`runs/signoff-9.rst`); that
+release run was stopped without a verdict, and the release runs that count are the two above.
 The RTL was frozen at commit fa1fb35; release 1.4's one RTL change since, the SRAM clock gate, has the
 breakdown as its reason (specification, Power). To rebuild the release, run `git checkout 0e14b55`, make
 `build/` a link to an empty folder outside the checkout, and run `make signoff`, then `make release`. In run
