@@ -72,8 +72,9 @@ off).
 
 CI (`bash .ci/run`, empty HOME) passed in 1448 s on a clean clone of 0e14b55, beside the top's ECO stage;
 the commits after it change only the README, the documents and the run records. A second CI run, on
-8aa9674, shared the machine with a `make release` run that ran it out of memory (`runs/signoff-9.rst`); that
-release run was stopped without a verdict, and the release runs that count are the two above.
+8aa9674, also passed, in 4616 s: it shared the machine with a `make release` run that ran it out of memory
+(`runs/signoff-9.rst`). That release run was stopped without a verdict; the release runs that count are
+the two above.
 The RTL was frozen at commit fa1fb35; release 1.4's one RTL change since, the SRAM clock gate, has the
 breakdown as its reason (specification, Power). To rebuild the release, run `git checkout 0e14b55`, make
 `build/` a link to an empty folder outside the checkout, and run `make signoff`, then `make release`. In run
