@@ -1,8 +1,9 @@
 TILE_WORK = $(CURDIR)/build/sdm_tile
 
-# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
-# DFFHQx4 has no scan twin.
-TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line. Every size below
+# x1 is free. The delay cells stay out, so hold repair buffers with BUF cells. DFFHQx4 has no scan twin. The
+# reasons for each entry are in the specification (Power).
+TILE_DONT_USE = HB*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/sdm_tile/config.mk \

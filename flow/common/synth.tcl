@@ -20,6 +20,10 @@ yosys rename -wire
 opt -purge
 
 # flops and logic
+# cells that synthesis leaves to the repairs
+foreach pattern [env_var_or_empty SYNTH_DONT_USE] {
+  lappend abc_args -dont_use $pattern
+}
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero

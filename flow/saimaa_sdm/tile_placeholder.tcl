@@ -8,8 +8,8 @@ set out [lindex $argv 0]
 file mkdir $out
 
 # outline
-set width 97.2
-set height 64.8
+set width 108.486
+set height 72.416
 
 # m6 tracks and reservation
 set m6_offset 0.016

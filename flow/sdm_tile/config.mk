@@ -40,6 +40,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # are too slow for this clock at SS.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# ABC maps to LVT only and the repairs swap SLVT in where a path needs it. Offered both, ABC took SLVT as
+# freely as LVT, and the placed tile was 37.5% SLVT against the limit of 35% (run area-1).
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export ABC_AREA = 0
 
 # floorplan
@@ -65,8 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(TILE_HOOKS)/post_detail_place.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_HOOKS)/post_cts.tcl
-# The power recovery after the tree may use the sizes below x1 (xp) and x1p5, which the don't-use list
-# keeps from synthesis so that the outline is sized as at RTL freeze. The delay cells (HB) stay out.
+# Power recovery after the tree: every logic cell to its smallest size, the repairs then give drive back.
+# Synthesis already maps with the sizes below x1, and the recovery still took 1.0 mW (2.4%) off the estimate
+# at the workload after the tree (run area-1). An empty list leaves the recovery out.
 export TILE_RECOVERY_CELLS = *xp*_ASAP7* *x1p*_ASAP7*
 # A downsized driver is given drive back where its slew exceeds 60% of the 320 ps limit. At the limit
 # itself, an INVxp67 on 19 loads (205 ps) and a NOR2xp33 on 8 (300 ps) cost the worst path its margin.

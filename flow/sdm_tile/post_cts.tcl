@@ -7,10 +7,12 @@ read_sdc $::env(TILE_SDC)
 # Synthesis maps with x1 as the smallest size. Every logic cell now takes the smallest size of its
 # function, the sizes below x1 included, and the repairs that follow give drive back where slew,
 # capacitance or timing need it (runs/power-1.rst).
-source $::env(FLOW_COMMON)/downsize.tcl
-utl::report "power recovery: [downsize_logic $::env(TILE_RECOVERY_CELLS)] logic cells downsized"
-estimate_parasitics -placement
-log_cmd repair_design -slew_margin $::env(TILE_RECOVERY_SLEW_MARGIN) -verbose
+if {$::env(TILE_RECOVERY_CELLS) ne ""} {
+  source $::env(FLOW_COMMON)/downsize.tcl
+  utl::report "power recovery: [downsize_logic $::env(TILE_RECOVERY_CELLS)] logic cells downsized"
+  estimate_parasitics -placement
+  log_cmd repair_design -slew_margin $::env(TILE_RECOVERY_SLEW_MARGIN) -verbose
+}
 
 set ::env(SETUP_SLACK_MARGIN) $::env(TILE_SETUP_MARGIN)
 estimate_parasitics -placement
