@@ -68,10 +68,11 @@ namespace eval geometry {
 
   # East of the last tile column: sum tree band, modulator fence and egress strip. The modulator synthesizes to
   # about 1,900 um2 of cells. The global placer books a further 1,700 um2 of fixed area inside any region,
-  # so the fence is sized at 40% of the cell area: 4,750 um2, or 960 sites (51.84 um) by about 92 um. The
-  # floorplan hook sets the height from the real area.
+  # so the fence is sized at 40% of the cell area, about 4,700 um2. At 640 sites (34.56 um) wide it stands
+  # about 136 um tall, 86% of the core's height, centred on the spine; the floorplan hook sets the height
+  # from the real area. At 51.84 um wide and 91 um tall, global routing read the loop paths 2.5 ps lower.
   variable sum_band 8.64
-  variable fence_width 51.84
+  variable fence_width 34.56
   variable fence_utilization [expr {[info exists ::env(FENCE_UTILIZATION)] ? $::env(FENCE_UTILIZATION) : 0.40}]
   variable egress_strip 2.16
 
