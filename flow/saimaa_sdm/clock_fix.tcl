@@ -160,7 +160,18 @@ proc fix_clock_slew {limit label {estimate 0}} {
       utl::report "  $net: [llength $group] sinks on a buffer of their own ($name)"
     }
   }
-  utl::report "$label: clock pins over $limit ps after the fix: [llength [concat {*}[dict values [clock_misses $limit]]]]"
+  # The new buffers' nets have no extracted parasitics, so on extracted wires the pass's own extraction
+  # counts the misses that remain.
+  if {!$estimate} return
+  refresh_estimate $estimate
+  set left [clock_misses $limit]
+  utl::report "$label: clock pins over $limit ps after the fix, estimated again:\
+[llength [concat {*}[dict values $left]]] on [dict size $left] nets"
+  dict for {net pins} $left {
+    foreach pin $pins {
+      utl::report [format "  %s: %s at %.1f ps" $net [get_full_name $pin] [get_property $pin slew_max]]
+    }
+  }
 }
 
 # Port registers. Sign-off holds every register on a port path to within 5% of the period of the mean
