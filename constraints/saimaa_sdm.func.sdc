@@ -32,8 +32,14 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports apb_*]
 
 # ingress and egress on clk
+# The flow's ECO times both corners in one session, where at_mean_arrival would pick the register nearest
+# the mean at both together. It names a corner instead, and takes the register that sign-off picks there.
 set core_inputs [get_ports {in_valid in_tag[*] in_data[*]}]
-set core_side [at_mean_arrival clk]
+if {[info exists ::env(FLOW_BUDGET_CORNER)]} {
+  set core_side [port_reference clk $::env(FLOW_BUDGET_CORNER)]
+} else {
+  set core_side [at_mean_arrival clk]
+}
 set_input_delay {*}$core_side -max 400 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 400 [get_ports in_ready]
@@ -60,7 +66,11 @@ set_output_delay {*}$core_side -min 0 $core_scan_out
 # apb on pclk
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set apb_side [at_mean_arrival pclk]
+if {[info exists ::env(FLOW_BUDGET_CORNER)]} {
+  set apb_side [port_reference pclk $::env(FLOW_BUDGET_CORNER)]
+} else {
+  set apb_side [at_mean_arrival pclk]
+}
 set_input_delay {*}$apb_side -max 4000 $apb_inputs
 set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 4000 $apb_outputs

@@ -59,17 +59,16 @@ top-route:
 
 # ECO on the routed database against its extracted parasitics, 5_3_fillcell.odb to 5_route.odb. A pass
 # repairs with margins of 15 ps of setup and 12 ps of hold when the flow's extracted slack is under the goal
-# of 10 ps of setup or 5 ps of hold, or a clock pin misses its slew limit; the hold repair keeps the setup
-# margin. The setup goal is 10 ps, not the 5 ps that sign-off is to hold, because sign-off read the input
-# paths 4.3 and 5.3 ps worse than the flow's last extraction (runs signoff-8 and signoff-6): it counts the
-# port budgets from its own mean register. A second pass mends what the first one's new clock nets did to
-# hold, since the first times them without wires (run signoff-2: hold -7.6 ps behind a clock leaf's new
-# buffer). A pass took 40 to 55 minutes in runs signoff-2 to signoff-8, a retry after DRT-1231 included. A
-# third pass runs only when the second leaves the goal unmet: the second pass's port step can add clock
-# buffers of its own (registers that capture an input path with little setup), and those are timed without
-# wires until the next extraction.
+# of 5 ps of setup or hold, or a clock pin misses its slew limit; the hold repair keeps the setup margin.
+# The ECO reads the port budgets from the register that sign-off picks at each corner, so its last
+# extraction and sign-off read the same slack (eco_budgets.tcl). A second pass mends what the first one's
+# new clock nets did to hold, since the first times them without wires (run signoff-2: hold -7.6 ps behind a
+# clock leaf's new buffer). A pass took 40 to 55 minutes in runs signoff-2 to signoff-9, a retry after
+# DRT-1231 included. A third pass runs only when the second leaves the goal unmet: the second pass's port
+# step can add clock buffers of its own (registers that capture an input path with little setup), and those
+# are timed without wires until the next extraction.
 ECO_PASSES = 3
-ECO_SETUP_GOAL = 10
+ECO_SETUP_GOAL = 5
 ECO_HOLD_GOAL = 5
 TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)
 top-eco:

@@ -46,6 +46,7 @@ balance_ports eco_pass$pass_number 15
 count_port_budgets
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+count_port_budgets fast
 # Hold repair keeps the setup margin too, as the flow's own repairs do (SETUP_SLACK_MARGIN). Without it, run
 # signoff-8's second pass put a hold buffer between in_tag[2] and its input buffer, ahead of all ten loads,
 # and took the path to the clock gate carrier[0].buffer/count_gate from +29.4 to +9.2 ps in the pass's own
@@ -117,11 +118,66 @@ $touched nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router can stop on a pin that it finds no access point for (DRT-1231), on a net that the pass did
-# not touch but whose wires it had to move: in run signoff-2 two iterations in, on two register pins. The
-# driver then runs the pass again in a new session with those pins' nets unrouted too (ECO_PINS, a file
-# of pin names), and at last with every signal wire removed (ECO_ALL). A retry in the stopped session left
-# 386 spacing violations that no later iteration removed.
+# Nets whose own wire runs along one of their pins across a gcell line are routed again from the guides.
+# A later iteration's worker that ends on that line takes the pin in from the wire's end but keeps only the
+# access points inside its own box, and stops with DRT-1231 when they all lie beyond the line.
+set grid [$block getGCellGrid]
+set lines(x) [$grid getGridX]
+set lines(y) [$grid getGridY]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend pins [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  $paths begin [$net getWire]
+  set hit 0
+  while {!$hit && [$paths getNextPath $path]} {
+    while {!$hit && [$paths getNextShape $shape]} {
+      set segment [$shape cget -shape]
+      if {[$segment isVia]} continue
+      set layer [$segment getTechLayer]
+      set half [expr {[$layer getWidth] / 2}]
+      set box [$segment getBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set axis [expr {$x1 - $x0 >= $y1 - $y0 ? "x" : "y"}]
+      foreach pin $pins {
+        lassign $pin pin_layer px0 py0 px1 py1
+        if {$pin_layer ne $layer || $px0 > $x1 || $px1 < $x0 || $py0 > $y1 || $py1 < $y0} continue
+        if {$axis eq "x"} {
+          set low [expr {max($x0, $px0 - $half)}]
+          set high [expr {min($x1, $px1 + $half)}]
+        } else {
+          set low [expr {max($y0, $py0 - $half)}]
+          set high [expr {min($y1, $py1 + $half)}]
+        }
+        set index [lsearch -integer -sorted -bisect $lines($axis) $high]
+        if {$index >= 0 && [lindex $lines($axis) $index] >= $low} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {$hit} {
+    lappend crossing $net
+  }
+}
+foreach net $crossing {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::report "eco: wires of [llength $crossing] more nets removed, along their own pins across a gcell line"
+
+# Should the router still stop with DRT-1231, the driver runs the pass again in a new session with the
+# named pins' nets unrouted too (ECO_PINS, a file of pin names), and at last with every signal wire removed
+# (ECO_ALL). A retry in the stopped session left 386 spacing violations that no later iteration removed.
 set extra 0
 if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
   set stream [open $::env(ECO_PINS)]

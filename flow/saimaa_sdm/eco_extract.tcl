@@ -17,9 +17,10 @@ foreach corner $::env(CORNERS) {
 }
 
 source [file join [file dirname [info script]] eco_budgets.tcl]
-count_port_budgets
+count_port_budgets slow
 source [file join [file dirname [info script]] clock_fix.tcl]
 set setup [sta::worst_slack -max]
+count_port_budgets fast
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
