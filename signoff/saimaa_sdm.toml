@@ -124,79 +124,60 @@ sources.VDD = [
   ["M9", 10.0, 6.0], ["M9", 10.0, 12.0], ["M9", 10.0, 18.0], ["M9", 10.0, 36.0], ["M9", 10.0, 42.0],
   ["M9", 10.0, 48.0], ["M9", 10.0, 66.0], ["M9", 10.0, 72.0], ["M9", 10.0, 78.0], ["M9", 10.0, 96.0],
   ["M9", 10.0, 102.0], ["M9", 10.0, 108.0], ["M9", 10.0, 126.0], ["M9", 10.0, 132.0], ["M9", 10.0, 138.0],
-  ["M9", 10.0, 156.0], ["M9", 10.0, 162.0], ["M9", 10.0, 168.0], ["M9", 70.0, 6.0], ["M9", 70.0, 12.0],
-  ["M9", 70.0, 18.0], ["M9", 70.0, 36.0], ["M9", 70.0, 42.0], ["M9", 70.0, 48.0], ["M9", 70.0, 66.0],
-  ["M9", 70.0, 72.0], ["M9", 70.0, 78.0], ["M9", 70.0, 96.0], ["M9", 70.0, 102.0], ["M9", 70.0, 108.0],
-  ["M9", 70.0, 126.0], ["M9", 70.0, 132.0], ["M9", 70.0, 138.0], ["M9", 70.0, 156.0], ["M9", 70.0, 162.0],
-  ["M9", 70.0, 168.0], ["M9", 130.0, 6.0], ["M9", 130.0, 12.0], ["M9", 130.0, 18.0], ["M9", 130.0, 36.0],
-  ["M9", 130.0, 42.0], ["M9", 130.0, 48.0], ["M9", 130.0, 66.0], ["M9", 130.0, 72.0], ["M9", 130.0, 78.0],
-  ["M9", 130.0, 96.0], ["M9", 130.0, 102.0], ["M9", 130.0, 108.0], ["M9", 130.0, 126.0], ["M9", 130.0, 132.0],
-  ["M9", 130.0, 138.0], ["M9", 130.0, 156.0], ["M9", 130.0, 162.0], ["M9", 130.0, 168.0], ["M9", 190.0, 6.0],
-  ["M9", 190.0, 12.0], ["M9", 190.0, 18.0], ["M9", 190.0, 36.0], ["M9", 190.0, 42.0], ["M9", 190.0, 48.0],
-  ["M9", 190.0, 66.0], ["M9", 190.0, 72.0], ["M9", 190.0, 78.0], ["M9", 190.0, 96.0], ["M9", 190.0, 102.0],
-  ["M9", 190.0, 108.0], ["M9", 190.0, 126.0], ["M9", 190.0, 132.0], ["M9", 190.0, 138.0], ["M9", 190.0, 156.0],
-  ["M9", 190.0, 162.0], ["M9", 190.0, 168.0], ["M9", 250.0, 6.0], ["M9", 250.0, 12.0], ["M9", 250.0, 18.0],
-  ["M9", 250.0, 36.0], ["M9", 250.0, 42.0], ["M9", 250.0, 48.0], ["M9", 250.0, 66.0], ["M9", 250.0, 72.0],
-  ["M9", 250.0, 78.0], ["M9", 250.0, 96.0], ["M9", 250.0, 102.0], ["M9", 250.0, 108.0], ["M9", 250.0, 126.0],
-  ["M9", 250.0, 132.0], ["M9", 250.0, 138.0], ["M9", 250.0, 156.0], ["M9", 250.0, 162.0], ["M9", 250.0, 168.0],
+  ["M9", 70.0, 6.0], ["M9", 70.0, 12.0], ["M9", 70.0, 18.0], ["M9", 70.0, 36.0], ["M9", 70.0, 42.0],
+  ["M9", 70.0, 48.0], ["M9", 70.0, 66.0], ["M9", 70.0, 72.0], ["M9", 70.0, 78.0], ["M9", 70.0, 96.0],
+  ["M9", 70.0, 102.0], ["M9", 70.0, 108.0], ["M9", 70.0, 126.0], ["M9", 70.0, 132.0], ["M9", 70.0, 138.0],
+  ["M9", 130.0, 6.0], ["M9", 130.0, 12.0], ["M9", 130.0, 18.0], ["M9", 130.0, 36.0], ["M9", 130.0, 42.0],
+  ["M9", 130.0, 48.0], ["M9", 130.0, 66.0], ["M9", 130.0, 72.0], ["M9", 130.0, 78.0], ["M9", 130.0, 96.0],
+  ["M9", 130.0, 102.0], ["M9", 130.0, 108.0], ["M9", 130.0, 126.0], ["M9", 130.0, 132.0], ["M9", 130.0, 138.0],
+  ["M9", 190.0, 6.0], ["M9", 190.0, 12.0], ["M9", 190.0, 18.0], ["M9", 190.0, 36.0], ["M9", 190.0, 42.0],
+  ["M9", 190.0, 48.0], ["M9", 190.0, 66.0], ["M9", 190.0, 72.0], ["M9", 190.0, 78.0], ["M9", 190.0, 96.0],
+  ["M9", 190.0, 102.0], ["M9", 190.0, 108.0], ["M9", 190.0, 126.0], ["M9", 190.0, 132.0], ["M9", 190.0, 138.0],
+  ["M9", 250.0, 6.0], ["M9", 250.0, 12.0], ["M9", 250.0, 18.0], ["M9", 250.0, 36.0], ["M9", 250.0, 42.0],
+  ["M9", 250.0, 48.0], ["M9", 250.0, 66.0], ["M9", 250.0, 72.0], ["M9", 250.0, 78.0], ["M9", 250.0, 96.0],
+  ["M9", 250.0, 102.0], ["M9", 250.0, 108.0], ["M9", 250.0, 126.0], ["M9", 250.0, 132.0], ["M9", 250.0, 138.0],
   ["M9", 310.0, 6.0], ["M9", 310.0, 12.0], ["M9", 310.0, 18.0], ["M9", 310.0, 36.0], ["M9", 310.0, 42.0],
   ["M9", 310.0, 48.0], ["M9", 310.0, 66.0], ["M9", 310.0, 72.0], ["M9", 310.0, 78.0], ["M9", 310.0, 96.0],
   ["M9", 310.0, 102.0], ["M9", 310.0, 108.0], ["M9", 310.0, 126.0], ["M9", 310.0, 132.0], ["M9", 310.0, 138.0],
-  ["M9", 310.0, 156.0], ["M9", 310.0, 162.0], ["M9", 310.0, 168.0], ["M9", 370.0, 6.0], ["M9", 370.0, 12.0],
-  ["M9", 370.0, 18.0], ["M9", 370.0, 36.0], ["M9", 370.0, 42.0], ["M9", 370.0, 48.0], ["M9", 370.0, 66.0],
-  ["M9", 370.0, 72.0], ["M9", 370.0, 78.0], ["M9", 370.0, 96.0], ["M9", 370.0, 102.0], ["M9", 370.0, 108.0],
-  ["M9", 370.0, 126.0], ["M9", 370.0, 132.0], ["M9", 370.0, 138.0], ["M9", 370.0, 156.0], ["M9", 370.0, 162.0],
-  ["M9", 370.0, 168.0], ["M9", 430.0, 6.0], ["M9", 430.0, 12.0], ["M9", 430.0, 18.0], ["M9", 430.0, 36.0],
-  ["M9", 430.0, 42.0], ["M9", 430.0, 48.0], ["M9", 430.0, 66.0], ["M9", 430.0, 72.0], ["M9", 430.0, 78.0],
-  ["M9", 430.0, 96.0], ["M9", 430.0, 102.0], ["M9", 430.0, 108.0], ["M9", 430.0, 126.0], ["M9", 430.0, 132.0],
-  ["M9", 430.0, 138.0], ["M9", 430.0, 156.0], ["M9", 430.0, 162.0], ["M9", 430.0, 168.0], ["M9", 490.0, 6.0],
-  ["M9", 490.0, 12.0], ["M9", 490.0, 18.0], ["M9", 490.0, 36.0], ["M9", 490.0, 42.0], ["M9", 490.0, 48.0],
-  ["M9", 490.0, 66.0], ["M9", 490.0, 72.0], ["M9", 490.0, 78.0], ["M9", 490.0, 96.0], ["M9", 490.0, 102.0],
-  ["M9", 490.0, 108.0], ["M9", 490.0, 126.0], ["M9", 490.0, 132.0], ["M9", 490.0, 138.0], ["M9", 490.0, 156.0],
-  ["M9", 490.0, 162.0], ["M9", 490.0, 168.0], ["M9", 550.0, 6.0], ["M9", 550.0, 12.0], ["M9", 550.0, 18.0],
-  ["M9", 550.0, 36.0], ["M9", 550.0, 42.0], ["M9", 550.0, 48.0], ["M9", 550.0, 66.0], ["M9", 550.0, 72.0],
-  ["M9", 550.0, 78.0], ["M9", 550.0, 96.0], ["M9", 550.0, 102.0], ["M9", 550.0, 108.0], ["M9", 550.0, 126.0],
-  ["M9", 550.0, 132.0], ["M9", 550.0, 138.0], ["M9", 550.0, 156.0], ["M9", 550.0, 162.0], ["M9", 550.0, 168.0],
-  ["M9", 610.0, 6.0], ["M9", 610.0, 12.0], ["M9", 610.0, 18.0], ["M9", 610.0, 36.0], ["M9", 610.0, 42.0],
-  ["M9", 610.0, 48.0], ["M9", 610.0, 66.0], ["M9", 610.0, 72.0], ["M9", 610.0, 78.0], ["M9", 610.0, 96.0],
-  ["M9", 610.0, 102.0], ["M9", 610.0, 108.0], ["M9", 610.0, 126.0], ["M9", 610.0, 132.0], ["M9", 610.0, 138.0],
-  ["M9", 610.0, 156.0], ["M9", 610.0, 162.0], ["M9", 610.0, 168.0],
+  ["M9", 370.0, 6.0], ["M9", 370.0, 12.0], ["M9", 370.0, 18.0], ["M9", 370.0, 36.0], ["M9", 370.0, 42.0],
+  ["M9", 370.0, 48.0], ["M9", 370.0, 66.0], ["M9", 370.0, 72.0], ["M9", 370.0, 78.0], ["M9", 370.0, 96.0],
+  ["M9", 370.0, 102.0], ["M9", 370.0, 108.0], ["M9", 370.0, 126.0], ["M9", 370.0, 132.0], ["M9", 370.0, 138.0],
+  ["M9", 430.0, 6.0], ["M9", 430.0, 12.0], ["M9", 430.0, 18.0], ["M9", 430.0, 36.0], ["M9", 430.0, 42.0],
+  ["M9", 430.0, 48.0], ["M9", 430.0, 66.0], ["M9", 430.0, 72.0], ["M9", 430.0, 78.0], ["M9", 430.0, 96.0],
+  ["M9", 430.0, 102.0], ["M9", 430.0, 108.0], ["M9", 430.0, 126.0], ["M9", 430.0, 132.0], ["M9", 430.0, 138.0],
+  ["M9", 490.0, 6.0], ["M9", 490.0, 12.0], ["M9", 490.0, 18.0], ["M9", 490.0, 36.0], ["M9", 490.0, 42.0],
+  ["M9", 490.0, 48.0], ["M9", 490.0, 66.0], ["M9", 490.0, 72.0], ["M9", 490.0, 78.0], ["M9", 490.0, 96.0],
+  ["M9", 490.0, 102.0], ["M9", 490.0, 108.0], ["M9", 490.0, 126.0], ["M9", 490.0, 132.0], ["M9", 490.0, 138.0],
+  ["M9", 550.0, 6.0], ["M9", 550.0, 12.0], ["M9", 550.0, 18.0], ["M9", 550.0, 36.0], ["M9", 550.0, 42.0],
+  ["M9", 550.0, 48.0], ["M9", 550.0, 66.0], ["M9", 550.0, 72.0], ["M9", 550.0, 78.0], ["M9", 550.0, 96.0],
+  ["M9", 550.0, 102.0], ["M9", 550.0, 108.0], ["M9", 550.0, 126.0], ["M9", 550.0, 132.0], ["M9", 550.0, 138.0],
 ]
 sources.VSS = [
   ["M9", 40.0, 6.0], ["M9", 40.0, 12.0], ["M9", 40.0, 18.0], ["M9", 40.0, 36.0], ["M9", 40.0, 42.0],
   ["M9", 40.0, 48.0], ["M9", 40.0, 66.0], ["M9", 40.0, 72.0], ["M9", 40.0, 78.0], ["M9", 40.0, 96.0],
   ["M9", 40.0, 102.0], ["M9", 40.0, 108.0], ["M9", 40.0, 126.0], ["M9", 40.0, 132.0], ["M9", 40.0, 138.0],
-  ["M9", 40.0, 156.0], ["M9", 40.0, 162.0], ["M9", 40.0, 168.0], ["M9", 100.0, 6.0], ["M9", 100.0, 12.0],
-  ["M9", 100.0, 18.0], ["M9", 100.0, 36.0], ["M9", 100.0, 42.0], ["M9", 100.0, 48.0], ["M9", 100.0, 66.0],
-  ["M9", 100.0, 72.0], ["M9", 100.0, 78.0], ["M9", 100.0, 96.0], ["M9", 100.0, 102.0], ["M9", 100.0, 108.0],
-  ["M9", 100.0, 126.0], ["M9", 100.0, 132.0], ["M9", 100.0, 138.0], ["M9", 100.0, 156.0], ["M9", 100.0, 162.0],
-  ["M9", 100.0, 168.0], ["M9", 160.0, 6.0], ["M9", 160.0, 12.0], ["M9", 160.0, 18.0], ["M9", 160.0, 36.0],
-  ["M9", 160.0, 42.0], ["M9", 160.0, 48.0], ["M9", 160.0, 66.0], ["M9", 160.0, 72.0], ["M9", 160.0, 78.0],
-  ["M9", 160.0, 96.0], ["M9", 160.0, 102.0], ["M9", 160.0, 108.0], ["M9", 160.0, 126.0], ["M9", 160.0, 132.0],
-  ["M9", 160.0, 138.0], ["M9", 160.0, 156.0], ["M9", 160.0, 162.0], ["M9", 160.0, 168.0], ["M9", 220.0, 6.0],
-  ["M9", 220.0, 12.0], ["M9", 220.0, 18.0], ["M9", 220.0, 36.0], ["M9", 220.0, 42.0], ["M9", 220.0, 48.0],
-  ["M9", 220.0, 66.0], ["M9", 220.0, 72.0], ["M9", 220.0, 78.0], ["M9", 220.0, 96.0], ["M9", 220.0, 102.0],
-  ["M9", 220.0, 108.0], ["M9", 220.0, 126.0], ["M9", 220.0, 132.0], ["M9", 220.0, 138.0], ["M9", 220.0, 156.0],
-  ["M9", 220.0, 162.0], ["M9", 220.0, 168.0], ["M9", 280.0, 6.0], ["M9", 280.0, 12.0], ["M9", 280.0, 18.0],
-  ["M9", 280.0, 36.0], ["M9", 280.0, 42.0], ["M9", 280.0, 48.0], ["M9", 280.0, 66.0], ["M9", 280.0, 72.0],
-  ["M9", 280.0, 78.0], ["M9", 280.0, 96.0], ["M9", 280.0, 102.0], ["M9", 280.0, 108.0], ["M9", 280.0, 126.0],
-  ["M9", 280.0, 132.0], ["M9", 280.0, 138.0], ["M9", 280.0, 156.0], ["M9", 280.0, 162.0], ["M9", 280.0, 168.0],
+  ["M9", 100.0, 6.0], ["M9", 100.0, 12.0], ["M9", 100.0, 18.0], ["M9", 100.0, 36.0], ["M9", 100.0, 42.0],
+  ["M9", 100.0, 48.0], ["M9", 100.0, 66.0], ["M9", 100.0, 72.0], ["M9", 100.0, 78.0], ["M9", 100.0, 96.0],
+  ["M9", 100.0, 102.0], ["M9", 100.0, 108.0], ["M9", 100.0, 126.0], ["M9", 100.0, 132.0], ["M9", 100.0, 138.0],
+  ["M9", 160.0, 6.0], ["M9", 160.0, 12.0], ["M9", 160.0, 18.0], ["M9", 160.0, 36.0], ["M9", 160.0, 42.0],
+  ["M9", 160.0, 48.0], ["M9", 160.0, 66.0], ["M9", 160.0, 72.0], ["M9", 160.0, 78.0], ["M9", 160.0, 96.0],
+  ["M9", 160.0, 102.0], ["M9", 160.0, 108.0], ["M9", 160.0, 126.0], ["M9", 160.0, 132.0], ["M9", 160.0, 138.0],
+  ["M9", 220.0, 6.0], ["M9", 220.0, 12.0], ["M9", 220.0, 18.0], ["M9", 220.0, 36.0], ["M9", 220.0, 42.0],
+  ["M9", 220.0, 48.0], ["M9", 220.0, 66.0], ["M9", 220.0, 72.0], ["M9", 220.0, 78.0], ["M9", 220.0, 96.0],
+  ["M9", 220.0, 102.0], ["M9", 220.0, 108.0], ["M9", 220.0, 126.0], ["M9", 220.0, 132.0], ["M9", 220.0, 138.0],
+  ["M9", 280.0, 6.0], ["M9", 280.0, 12.0], ["M9", 280.0, 18.0], ["M9", 280.0, 36.0], ["M9", 280.0, 42.0],
+  ["M9", 280.0, 48.0], ["M9", 280.0, 66.0], ["M9", 280.0, 72.0], ["M9", 280.0, 78.0], ["M9", 280.0, 96.0],
+  ["M9", 280.0, 102.0], ["M9", 280.0, 108.0], ["M9", 280.0, 126.0], ["M9", 280.0, 132.0], ["M9", 280.0, 138.0],
   ["M9", 340.0, 6.0], ["M9", 340.0, 12.0], ["M9", 340.0, 18.0], ["M9", 340.0, 36.0], ["M9", 340.0, 42.0],
   ["M9", 340.0, 48.0], ["M9", 340.0, 66.0], ["M9", 340.0, 72.0], ["M9", 340.0, 78.0], ["M9", 340.0, 96.0],
   ["M9", 340.0, 102.0], ["M9", 340.0, 108.0], ["M9", 340.0, 126.0], ["M9", 340.0, 132.0], ["M9", 340.0, 138.0],
-  ["M9", 340.0, 156.0], ["M9", 340.0, 162.0], ["M9", 340.0, 168.0], ["M9", 400.0, 6.0], ["M9", 400.0, 12.0],
-  ["M9", 400.0, 18.0], ["M9", 400.0, 36.0], ["M9", 400.0, 42.0], ["M9", 400.0, 48.0], ["M9", 400.0, 66.0],
-  ["M9", 400.0, 72.0], ["M9", 400.0, 78.0], ["M9", 400.0, 96.0], ["M9", 400.0, 102.0], ["M9", 400.0, 108.0],
-  ["M9", 400.0, 126.0], ["M9", 400.0, 132.0], ["M9", 400.0, 138.0], ["M9", 400.0, 156.0], ["M9", 400.0, 162.0],
-  ["M9", 400.0, 168.0], ["M9", 460.0, 6.0], ["M9", 460.0, 12.0], ["M9", 460.0, 18.0], ["M9", 460.0, 36.0],
-  ["M9", 460.0, 42.0], ["M9", 460.0, 48.0], ["M9", 460.0, 66.0], ["M9", 460.0, 72.0], ["M9", 460.0, 78.0],
-  ["M9", 460.0, 96.0], ["M9", 460.0, 102.0], ["M9", 460.0, 108.0], ["M9", 460.0, 126.0], ["M9", 460.0, 132.0],
-  ["M9", 460.0, 138.0], ["M9", 460.0, 156.0], ["M9", 460.0, 162.0], ["M9", 460.0, 168.0], ["M9", 520.0, 6.0],
-  ["M9", 520.0, 12.0], ["M9", 520.0, 18.0], ["M9", 520.0, 36.0], ["M9", 520.0, 42.0], ["M9", 520.0, 48.0],
-  ["M9", 520.0, 66.0], ["M9", 520.0, 72.0], ["M9", 520.0, 78.0], ["M9", 520.0, 96.0], ["M9", 520.0, 102.0],
-  ["M9", 520.0, 108.0], ["M9", 520.0, 126.0], ["M9", 520.0, 132.0], ["M9", 520.0, 138.0], ["M9", 520.0, 156.0],
-  ["M9", 520.0, 162.0], ["M9", 520.0, 168.0], ["M9", 580.0, 6.0], ["M9", 580.0, 12.0], ["M9", 580.0, 18.0],
-  ["M9", 580.0, 36.0], ["M9", 580.0, 42.0], ["M9", 580.0, 48.0], ["M9", 580.0, 66.0], ["M9", 580.0, 72.0],
-  ["M9", 580.0, 78.0], ["M9", 580.0, 96.0], ["M9", 580.0, 102.0], ["M9", 580.0, 108.0], ["M9", 580.0, 126.0],
-  ["M9", 580.0, 132.0], ["M9", 580.0, 138.0], ["M9", 580.0, 156.0], ["M9", 580.0, 162.0], ["M9", 580.0, 168.0],
+  ["M9", 400.0, 6.0], ["M9", 400.0, 12.0], ["M9", 400.0, 18.0], ["M9", 400.0, 36.0], ["M9", 400.0, 42.0],
+  ["M9", 400.0, 48.0], ["M9", 400.0, 66.0], ["M9", 400.0, 72.0], ["M9", 400.0, 78.0], ["M9", 400.0, 96.0],
+  ["M9", 400.0, 102.0], ["M9", 400.0, 108.0], ["M9", 400.0, 126.0], ["M9", 400.0, 132.0], ["M9", 400.0, 138.0],
+  ["M9", 460.0, 6.0], ["M9", 460.0, 12.0], ["M9", 460.0, 18.0], ["M9", 460.0, 36.0], ["M9", 460.0, 42.0],
+  ["M9", 460.0, 48.0], ["M9", 460.0, 66.0], ["M9", 460.0, 72.0], ["M9", 460.0, 78.0], ["M9", 460.0, 96.0],
+  ["M9", 460.0, 102.0], ["M9", 460.0, 108.0], ["M9", 460.0, 126.0], ["M9", 460.0, 132.0], ["M9", 460.0, 138.0],
+  ["M9", 520.0, 6.0], ["M9", 520.0, 12.0], ["M9", 520.0, 18.0], ["M9", 520.0, 36.0], ["M9", 520.0, 42.0],
+  ["M9", 520.0, 48.0], ["M9", 520.0, 66.0], ["M9", 520.0, 72.0], ["M9", 520.0, 78.0], ["M9", 520.0, 96.0],
+  ["M9", 520.0, 102.0], ["M9", 520.0, 108.0], ["M9", 520.0, 126.0], ["M9", 520.0, 132.0], ["M9", 520.0, 138.0],
 ]
