@@ -139,3 +139,53 @@ Findings on the second review
      - The top's power run takes each tile's power from the tile's own sign-off run on the same workload, and
        applies it at the tile's M6 supply pins.
      - top sign-off ``power`` and ``ir`` (the tile's power figure must be non-zero)
+
+Findings on release 1.4
+-----------------------
+
+These findings were raised against release 1.4 (commit 0e14b55).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The release bars were run by hand beside other work, and the one run of ``make release`` shared the
+       machine with CI, ran out of memory and was stopped, so the tile's passing release report survived
+       only in a log.
+     - moderate
+     - ``make release`` is run as the command, alone on the machine, right after ``make signoff`` at the same
+       commit, and the run record keeps excerpts of both levels' reports.
+     - run signoff-10
+   * - 19
+     - The worst top setup paths run from input ports to clock-gate enables, and sign-off read them 4.3 to
+       5.3 ps below the ECO's last extraction, so the +5 ps rested on the ECO's goal of 10 ps.
+     - serious
+     - The ECO counts the port budgets from the register that sign-off picks at each corner (setup at the
+       slow corner, hold at the fast one). Its goal is sign-off's 5 ps.
+     - release 1.4's final database timed both ways (run area-1), run signoff-10
+   * - 20
+     - The clock-slew fix after the tree counted the misses again without a new estimate, so the count after
+       the fix repeated the count before it.
+     - minor
+     - The misses are counted on a new estimate after acting. On extracted wires the pass's own extraction
+       counts them.
+     - run signoff-10 (clock-tree log)
+   * - 21
+     - The ECO's first incremental route stopped with DRT-1231 in six runs, twice on the same SE pin, and
+       the smaller outline could make pin access harder.
+     - moderate
+     - The cause is a wire that runs along its own pin across a gcell line that a later router iteration
+       uses as a worker edge. The ECO unroutes such nets before detailed routing. Pin access of the small
+       cells was measured and is not the cause.
+     - the error repeated on release 1.4's unchanged routed database, run signoff-10 (ECO log)
+   * - 22
+     - The locked clock-gate model races under Verilator, so the workload fails on that model.
+     - moderate
+     - None while the bench is locked. It stays in the README's Open list.
+     - none

@@ -455,7 +455,8 @@ Tile
 ~~~~
 
 The tile is logic only, with a 3:2 outline sized for 56% utilization from its synthesized area with scan
-flip-flops, and routes on M1 to M6. At a depth of 128 the outline is 120.096 x 79.968 um. All pins lie on the
+flip-flops, and routes on M1 to M6. At a depth of 128 the outline is 108.486 x 72.416 um (7,856 um²) for
+3,987 um² of synthesized cells, 4,181 um² with scan flip-flops. All pins lie on the
 south edge on M5, in the order of the data flow: ``scan_en``, ``scan_in``, ``rst_n``, ``feed_valid``,
 ``feed_config`` and ``feed_data`` in the west half, ``clk`` at the centre, ``tile_out`` and ``scan_out`` in the
 east half.
@@ -465,6 +466,14 @@ from the tile's first M6 track, tracks 4 to 7 are kept free by routing blockages
 the LEF abstract shows them open. The supply pins are 0.288 um M6 straps in the open tracks. The tile's height
 is an odd multiple of 0.032 um, so a mirrored copy placed on the top's M6 grid keeps its stripes on the top's
 tracks.
+
+What depends on the outline is derived from it by query. The pins are spread over the south edge's halves
+from its measured width. The M6 supply straps are counted in reserved stripes, one strap of a net every 8
+stripes (6.144 um) with VDD and VSS alternating, over M5 straps of 0.12 um every 5.4 um, so the pitch stays
+as the outline shrinks and the farthest cell is closer to a strap pin. Each of the four scan chains takes a
+quarter of the flip-flops by height, a band of about 17.5 um, and runs through it in columns of 4.32 um,
+25 of them across the core. The tree builder clusters sinks by its buffers' load, with no fixed diameter,
+so its clusters follow the outline.
 
 Every tile port is registered at the pin on both sides, so the budget left after the 27 ps uncertainty
 (861.9 ps) is split evenly: 431 ps outside and 431 ps inside the tile, counted from the mean clock arrival.
@@ -476,16 +485,67 @@ about 410 um west of the tile's pins, and the budget outside the tile then cover
 Top
 ~~~
 
-The die is derived from the tile outline: from west to east an SRAM bank of two rows of four SRAMs at a
-14.85 um pitch with a 6.48 um gap for hold buffers, four tile columns with 4.5 um channels, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um egress
-strip. The modulator's region is exclusive during global placement only: the flow then dissolves it,
+The die is derived from the tile outline. From west to east it holds an SRAM bank of two rows of four
+SRAMs, four tile columns, an 8.64 um band for the sum tree, the modulator's exclusive region and a 2.16 um
+egress strip, with a 2.16 um margin for the edge pins on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Part
+     - um
+     - Derived from
+   * - SRAM bank
+     - 59.400
+     - four SRAMs of 8.36 um at a 14.85 um pitch, each with a 6.48 um gap east of it for pin escape and
+       about five hold buffers an input (42 inputs)
+   * - bank gap
+     - 4.536
+     - 4.32 um for the west end of the spine, where the clock enters, up to the 0.432 um tile grid
+   * - tile columns
+     - 448.038
+     - four tiles of 108.486 um at a 113.184 um pitch, so 4.698 um channels with no cells
+   * - sum band
+     - 8.640
+     - the four column sums and the sum tree, 160 sites
+   * - modulator region
+     - 34.560
+     - 640 sites, for about 1,900 um² of cells at 40% (see below)
+   * - egress strip
+     - 2.160
+     - the egress registers beside their pins
+   * - width
+     - 561.654
+     - with both margins
+   * - south tiles
+     - 72.432
+     - the tile and 0.016 um to put its mirrored stripes on the top's M6 tracks
+   * - spine
+     - 9.760
+     - 36 rows, and up to the next M6 track
+   * - north tiles
+     - 72.416
+     - the tile
+   * - north strip
+     - 3.342
+     - 12 rows for the north scan ports' buffers, of which the tiles' row halo takes 4
+   * - height
+     - 162.270
+     - with both margins
+
+The modulator synthesizes to about 1,900 um² of cells, and the global placer books a further 1,700 um² of
+fixed area inside any region, so its region is sized at 40% of the cell area. At 34.56 um wide it stands
+about 136 um tall, 86% of the core's height, centred on the spine. With the region 51.84 um wide and 91 um
+tall, as in release 1.4, global routing read the loop paths 2.5 ps lower and the die was 17.28 um wider
+(run area-1). The modulator's region is exclusive during global placement only: the flow then dissolves it,
 moves the modulator's cells that global placement left outside it (the timing-driven placer's buffers,
 which join no group) to the mean position of the cells they connect to, and keeps the region's box as a
 block property for the floorplan check. Kept to the end, the region let the detailed placer pack the whole
 modulator into its corners (run top-2, sixth attempt). The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
 faces east and every SRAM clock pin faces the logic between the rows. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
-above the north tiles holds the buffers of the north scan ports. With the tile at 120.096 x 79.968 um the die
-is 624.240 x 177.390 um.
+above the north tiles holds the buffers of the north scan ports. With the tile at 108.486 x 72.416 um the die
+is 561.654 x 162.270 um (91,140 um²).
 
 Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
 edge beside the modulator, ``scan_*`` and ``test_mode`` on the north edge. The top routes signals up to M7.
@@ -513,7 +573,9 @@ taps' register groups 461 to 595 ps against about 560 ps for the tiles' register
 sum to the sum tree lost 72 ps to skew (flat SS setup -10.1 ps, branch build of the tile-view slew limit). Each SRAM's clock gate hangs on the register tree, one stage ahead of the leaf of the nearest ungated register (see Power).
 After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on estimated wires gets a
 stronger driver, and its sinks that still miss a buffer for each group of them within 20 um of one another;
-sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. One buffer at the
+sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. The misses are
+counted again on a new estimate afterwards. Counted without one, as before, the count after the fix
+repeated the count before it (9 and 9 pins in run signoff-9). One buffer at the
 centre of all of a leaf's misses had left a far register 96 um from it, at 73.6 ps once routed (run
 signoff-2). The egress registers, at the east end of the spine, are reached about
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
@@ -524,12 +586,18 @@ flip-flop more than 15 ps before the mean BUFx2 stages ahead of its clock pin, a
 buffer. Before that, each ECO pass brings the taps again to the tiles' registers on extracted wires: a tap
 whose registers' mean is more than half a stage (8.25 ps) before the tiles' gets BUFx12f stages ahead of it,
 one at a time, at most three. An ECO stage after detailed routing extracts the routed top in a session of its own (the extractor drops
-the router's patches from the database in memory). Where the flow's extracted slack is under 10 ps of setup or 5 ps of
+the router's patches from the database in memory). Where the flow's extracted slack is under 5 ps of setup or of
 hold, or a clock pin misses its slew limit, a pass works against the extracted parasitics: it repeats both
 clock fixes, repairs slew, setup with a margin of 15 ps and hold with a margin of 12 ps, the hold repair
 keeping the 15 ps of setup, moves only new and resized cells (each with a
-site clear either side), and routes again the nets on their pins. Where the router stops on a pin without
-an access point (DRT-1231), the pass is run again in a new session with the nets on the named pins unrouted
+site clear either side), and routes again the nets on their pins. It also unroutes every net whose own
+wire runs along one of its pins across a line of the gcell grid. In a later iteration of the detailed
+router, a worker whose edge lies on that line takes the pin in from the wire's end but keeps only the access
+points inside its own box, and stops with DRT-1231 when they all lie beyond the line. In run signoff-9 this
+was ``registers/carrier[5].frequency_value[31]`` SE, an SDFHx1 whose SE pin is an M2 strip entered from the
+west across x = 41040, a gcell line that is a worker edge only at the third iteration's offset. The error
+repeats on the unchanged routed database, with no ECO edit near the flop. Where the router still stops on a
+pin without an access point, the pass is run again in a new session with the nets on the named pins unrouted
 too, at most twice, and then once with every signal wire removed and routed again along the guides. A
 second pass follows on the first one's database while the goal is not met: the first pass times the nets of
 its new clock buffers without wires, and in run signoff-2 such a buffer moved a register's hold to -7.6 ps.
@@ -539,7 +607,17 @@ no miss, and never a pass that leaves routing violations.
 
 Every ECO session reads the project's SDC again once the extracted parasitics are in, and a pass reads it
 again after its clock steps, so that the port budgets count from the register nearest the mean arrival on
-extracted wires, as sign-off's do. The SDC that the flow writes after the tree keeps the register chosen on
+extracted wires, as sign-off's do. Sign-off chooses that register in a session of each corner, while the ECO
+loads both corners, where the helper chooses the register nearest the mean at both at once. The ECO
+therefore sets ``FLOW_BUDGET_CORNER``, and the SDC then takes the register nearest the mean at that corner
+alone: the slow corner's for setup and the fast corner's for hold, since OpenSTA keeps one reference pin for
+a port's maximum and minimum delays. On release 1.4's final database the register for both corners was
+``carrier[2].feeder/feed_config``, 605.6 ps late at SS, and sign-off's at SS ``carrier[2].buffer/hold_data[21]``,
+on the mean but 609.9 ps late. That was the whole of the 4.3 ps by which the ECO read the input paths above
+sign-off (+16.3 against +12.0 ps). With the registers chosen per corner, the ECO's extraction session read
++12.0 ps of setup and +11.0 ps of hold on that database, every endpoint within 0.001 ps of sign-off; the
+flow's extracted parasitics and sign-off's were the same. The ECO's goal is therefore sign-off's own margin
+of 5 ps, for setup and hold. The SDC that the flow writes after the tree keeps the register chosen on
 estimated wires: on run signoff-6's final database the ECO read +9.0 ps of setup and +12.0 ps of hold where
 sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In run signoff-7 the ECO's
 last extraction read +10.7 ps of setup and +12.0 ps of hold, sign-off +10.9 and +12.0 ps. The setup repair,
@@ -549,9 +627,8 @@ not the port step, closes the input paths behind the ingress slot decode (``in_t
 sits about 150 ps ahead of the mean register. The second pass's hold repair, which then had no setup margin,
 had put a hold buffer between the port and its input buffer, ahead of all ten loads, for the late ingress
 registers among them. The hold repair now keeps the setup repair's margin, so it buffers only the loads that
-need it; and the goal of 10 ps of setup covers the 4.3 to 5.3 ps by which sign-off, counting from its own
-mean register, read the input paths below the flow's last extraction (runs signoff-6 and signoff-8). In run
-signoff-9 the ECO's last extraction read +16.3 ps of setup and +11.9 ps of hold, sign-off +12.0 and +11.0 ps.
+need it. The flow's repairs before the ECO still read the budgets from the register chosen for both corners,
+on estimated wires.
 
 Power
 ~~~~~
@@ -565,31 +642,44 @@ gate's clock pin is taken off the clock net before the tree is built and connect
 of the leaf buffer of the nearest register, so that the gate's delay stands in for the leaf's and the SRAM is
 clocked with the registers around it.
 
-The tile's logic is mapped with x1 as its smallest size, as at RTL freeze, and the outline is sized from that
-netlist. After the tree, every logic cell off the clock network takes the smallest cell of its function and
-threshold voltage, the sizes below x1 (``xp``) and x1p5 included. Repair then gives drive back where it is
-needed, before detailed placement: slew is held to 60% of the 320 ps limit, and the timing repairs after
-the tree and at global route leave 10 ps of setup. Flip-flops, clock gates, buffers, ties and
-delay cells keep their size. On release 1.3's tile after the tree this took the tile's estimate at the
-workload from 22.89 to 20.69 mW with setup and hold as before (``runs/power-1.rst``). In run signoff-8,
-sign-off read the tile at 20.945 mW (22.921 in release 1.3) and the top at 206.2 mW (243.3), the SRAMs' share
-falling from 41.4 to 20.0 mW. The top keeps x1 as its
-smallest size: with the ``xp`` cells free there, a port path missed setup at global route.
+The tile's logic is mapped with every size of the kit's cells, the sizes below x1 (``xp``) and x1p5
+included, and the outline is sized from that netlist at 56%. Mapped with x1 as the smallest size, as at RTL
+freeze, the tile's cells took 4,942 um² and the outline was 120.096 x 79.968 um; mapped with every size they
+take 3,987 um², and the outline is 108.486 x 72.416 um. ABC maps to LVT cells only. Offered SLVT as well, it
+took SLVT cells as freely as LVT ones of the same area, and the placed tile was 37.5% SLVT against the
+limit of 35% (run area-1). The timing repairs swap SLVT in where a path needs it, which left 0.8% SLVT in
+the routed trial tile.
 
-The don't-use list is the kit's stock list plus ``DFFHQx4``, entry by entry:
+After the tree, every logic cell off the clock network takes the smallest cell of its function and
+threshold voltage. Repair then gives drive back where it is needed, before detailed placement: slew is held
+to 60% of the 320 ps limit, and the timing repairs after the tree and at global route leave 10 ps of setup.
+Flip-flops, clock gates, buffers, ties and delay cells keep their size. On release 1.3's tile after the tree
+this took the tile's estimate at the workload from 22.89 to 20.69 mW (``runs/power-1.rst``). On a netlist
+already mapped with every size it still downsized 31,197 cells and took the estimate from 41.40 to
+40.41 mW, with setup and hold after the tree's repair as without it (run area-1). That estimate takes the
+activity of the registers from release 1.4's sign-off run and propagates it through the new netlist's logic,
+so it is higher than sign-off's figure and serves only to compare the two. The top keeps x1 as its smallest
+size: with the ``xp`` cells free there, a port path missed setup at global route (``runs/power-1.rst``).
 
-- ``*xp*`` and ``*x1p*``: out of synthesis, because the outline and die are sized from the x1 netlist at 56%
-  of the core, and a netlist that ABC maps with them is 24% smaller in power but also in area, which would
-  change the outline. The tile's power recovery after the tree frees them; the router's pin access on them is
-  judged by detailed routing and sign-off's DRC on the tile.
+The tile's don't-use list, entry by entry:
+
+- The sizes below x1 (``*xp*``, ``*x1p*``) are free. In a pin-access run of the detailed router
+  (``scripts/pin_access.tcl``), every signal pin of the 59 such logic cells, in LVT and SLVT, in both row
+  orientations and both track offsets, and in abutted rows, had at least two access points, against three
+  for the x1 and larger cells of the same functions. Four cells have a pin with only two (``OAI21xp5`` B,
+  ``MAJIxp5`` A, ``O2A1O1Ixp5`` A2, ``OAI31xp67`` A1 and A2). Release 1.4's routed tile held 13,805 cells of 14
+  of these masters, 477 of them ``OAI21xp5``, and sign-off's DRC passed it. Detailed routing and sign-off's DRC
+  of the tile judge the rest.
+- ``HB*``: the delay cells stay out, so that hold repair buffers with ``BUF`` cells as in release 1.4. Pin
+  access gives no reason either way.
 - ``SDF*``: the flow maps to ``DFFHQNx*`` and swaps each flip-flop to its scan twin (``SDFHx1``, the
   smallest) in the database. Kept, so repair cannot upsize a scan flip-flop. Freeing it gains no power,
   since x1 is the smallest scan flip-flop, and both levels meet timing without it.
 - ``DFFHQx4``: it has no scan twin.
 - ``ICG*``: the clock gates are instantiated by name in ``sdm_clock_gate``; the list keeps the resizer
   from changing them.
-- The delay cells (``HB*``, barred by ``*xp*``) stay out in the power recovery too, so that hold repair
-  buffers as in release 1.3.
+
+The top's list is the kit's stock list (``*xp*``, ``*x1p*``, ``SDF*``, ``ICG*``) plus ``DFFHQx4``.
 
 The static IR-drop limit of 3% per rail is shared as 1.0% in the tile and 2.0% in the top, because the drops
 of the levels add. The top is fed from a bump array of 30 um pitch whose columns alternate between VDD and VSS.

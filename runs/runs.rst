@@ -400,3 +400,23 @@ Checks added for run signoff-1, each seen failing once:
      - ``FAIL glitch: .../ports_cut.txt holds 2499 clocks, the window ends at clock 3025``, exit 1; with the
        corrupted line ``FAIL glitch: the zero-delay replay ends in an error`` (``glitch_replay: stimulus line
        for clock 40 is missing or malformed``), exit 1
+
+Scripts added for run area-1, each seen failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Command
+     - Result
+   * - ``scripts/pin_access.tcl``
+     - a master that the kit does not have
+     - ``PIN_ACCESS_MASTERS="NAND2xp5_ASAP7_75t_L NAND2xp25_ASAP7_75t_L" openroad -no_init -exit
+       scripts/pin_access.tcl``
+     - ``FAIL master NAND2xp25_ASAP7_75t_L not found``, exit 1
+   * - ``scripts/region_use.tcl``
+     - release 1.4's final top database with the new tile's LEF, so the die is not the geometry's
+     - ``ODB=.../6_final.odb TILE_LEF=.../sdm_tile.lef SRAM_LEF=.../fakeram7_256x32.lef openroad -exit -no_init
+       scripts/region_use.tcl``
+     - ``REGION_USE FAIL: die 624.240 x 177.390 um is not the geometry's 561.654 x 162.270 um``, exit 1
