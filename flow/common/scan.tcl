@@ -104,25 +104,42 @@ proc buffer_port {port_name} {
 # of equal count from south to north, and each band is walked in columns of column_um,
 # alternately north and south, from west to east. Chain i runs from inputs[i] to outputs[i].
 # With fold set, the north half of each band is walked back from east to west, so that a chain
-# ends near its start.
-proc scan_stitch {flops inputs outputs column_um {fold 0}} {
+# ends near its start. With cuts (x in um), the core is split into regions at those x, and each
+# chain takes a band and its halves in every region, so that it passes through each region on its
+# way east and back.
+proc scan_stitch {flops inputs outputs column_um {fold 0} {cuts {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set column [expr {round($column_um * $dbu)}]
   set chains [llength $inputs]
 
-  set by_height [lsort -integer -index 1 [lmap flop $flops {
-    list $flop [lindex [$flop getLocation] 1]
-  }]]
-  set count [llength $by_height]
+  set regions [dict create]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set region 0
+    foreach cut $cuts {
+      if {$x >= round($cut * $dbu)} {
+        incr region
+      }
+    }
+    dict lappend regions $region [list $flop $y]
+  }
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set band [lrange $by_height $first $last]
-    set turn [expr {$fold ? [llength $band] / 2 : [llength $band]}]
+    set out {}
+    set home {}
+    foreach region [lsort -integer [dict keys $regions]] {
+      set by_height [lsort -integer -index 1 [dict get $regions $region]]
+      set count [llength $by_height]
+      set first [expr {$chain * $count / $chains}]
+      set last [expr {($chain + 1) * $count / $chains - 1}]
+      set band [lrange $by_height $first $last]
+      set turn [expr {$fold ? [llength $band] / 2 : [llength $band]}]
+      lappend out {*}[lrange $band 0 $turn-1]
+      lappend home {*}[lrange $band $turn end]
+    }
     set walk {}
-    foreach entry [lrange $band 0 $turn-1] {
+    foreach entry $out {
       set flop [lindex $entry 0]
       lassign [$flop getLocation] x y
       set index [expr {$x / $column}]
@@ -131,7 +148,7 @@ proc scan_stitch {flops inputs outputs column_um {fold 0}} {
     }
     set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
     set back {}
-    foreach entry [lrange $band $turn end] {
+    foreach entry $home {
       set flop [lindex $entry 0]
       lassign [$flop getLocation] x y
       set index [expr {-($x / $column)}]

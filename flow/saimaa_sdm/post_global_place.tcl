@@ -11,10 +11,16 @@ foreach flop [scan_flops] {
     default {utl::error FLW 920 "[$flop getName] is on neither clk nor pclk"}
   }
 }
-# The ports lie above the SRAM bank at the west end, so the chains fold back to end there.
+# The ports lie above the SRAM bank at the west end, so the chains fold back to end there. Each chain
+# takes its share of the west region, the spine and the east region, so that it goes east and comes back
+# through the spine. Cut into bands by height over the whole core, a band of the modulator's lower third
+# and the bank's lower flops had no spine flop, and its link from the bank to the modulator ran straight
+# over the south tiles, where repair put buffers that no row could take (DPL-0036).
+source [file join [file dirname [info script]] geometry.tcl]
+set cuts [list $geometry::tile_x0 $geometry::tiles_x1]
 set core_lengths [scan_stitch $core_flops {scan_in[32] scan_in[33] scan_in[34]} \
-  {scan_out[32] scan_out[33] scan_out[34]} 8.64 1]
-set apb_lengths [scan_stitch $apb_flops {scan_in[35]} {scan_out[35]} 8.64 1]
+  {scan_out[32] scan_out[33] scan_out[34]} 8.64 1 $cuts]
+set apb_lengths [scan_stitch $apb_flops {scan_in[35]} {scan_out[35]} 8.64 1 $cuts]
 utl::report "scan chain lengths: clk $core_lengths, pclk $apb_lengths"
 
 # port buffers
