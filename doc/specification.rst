@@ -441,8 +441,10 @@ placement. No chain ends on the first stage of a synchronizer.
      - ``pclk``
      - 781
 
-The top's own chains run east along the south half of their band of flip-flops and back west along the north
-half, so that each ends near its port above the SRAM bank. In ``shift`` mode both clocks run at 100 MHz.
+Each of the top's own chains takes a band of equal count, by height, of the flip-flops in each of the west
+region, the spine and the east region. It runs east through the lower half of each band and back west
+through the upper half, so that it ends near its port above the SRAM bank and every link between regions
+runs through the spine or along a region, never over a tile row. In ``shift`` mode both clocks run at 100 MHz.
 
 Every register group with an enable is behind an ASAP7 integrated clock gate (``sdm_clock_gate``, test
 enable on ``scan_en``): the interpolator's sample registers, the CIC combs (one clock in eight), the

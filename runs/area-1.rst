@@ -152,4 +152,23 @@ insertions in the narrow one. Yet the databases after the tree hold 2,519 and 2,
 buffers, and 2,765 and 2,728 after global route, so the reported figure does not count the cells that stay.
 This was not looked into further.
 
-Not run here: detailed routing and the ECO of the top with the real tile views, and sign-off on either level.
+The first build with the real tile views and the narrow region (commit 6e74192) stopped in detailed
+placement:
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+   [INFO DPL-0035]  wire5745
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+The nine are repair buffers on one scan link, from ``carrier[7].buffer/hold_data[3]`` at the SRAM bank
+(x = 61 um, y = 41 um) to ``modulator/input_stage/gained[2][21]`` SI (x = 525 um, y = 21 um), placed along the
+straight line over the south tiles, where there are no rows. The top's chains were cut into bands by height
+over the whole core. The taller region put the modulator's lower third level with the bank's lower flops, so
+one band held no spine flop, and the chain went from the bank to the modulator in one link. Each chain now
+takes its band in each of the west region, the spine and the east region (commit c381855), so it crosses
+between regions only through the spine. The trial that used the placeholder views had passed detailed
+placement with the old chains by chance of placement.
+
+Not run here: sign-off on either level.
