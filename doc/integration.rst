@@ -322,20 +322,21 @@ net below a 16 um pad, which the run takes as three points 6 um apart along the 
      - Bump centres (y, um)
      - Points
    * - VDD
-     - 10, 70, ... 610 (11 columns)
-     - 12, 42, ... 162 (6 rows)
-     - 198
+     - 10, 70, ... 550 (10 columns)
+     - 12, 42, ... 132 (5 rows)
+     - 150
    * - VSS
-     - 40, 100, ... 580 (10 columns)
-     - 12, 42, ... 162 (6 rows)
-     - 180
+     - 40, 100, ... 520 (9 columns)
+     - 12, 42, ... 132 (5 rows)
+     - 135
 
 The points stand in the ``[power]`` table of ``signoff/saimaa_sdm.toml`` and are written by
 ``scripts/bumps.py`` from the die and the bump pitch. Its rule is the table's: columns start on the first
 VDD strap at 10 um and step by the pitch, the lowest point of the first row lies 6 um above the die's edge,
-and a bump is kept while its pad lies inside the die. ``python3 scripts/bumps.py --die 624.24 177.39 --check
+and a bump is kept while its pad lies inside the die. ``python3 scripts/bumps.py --die 561.654 162.27 --check
 signoff/saimaa_sdm.toml`` compares the table with the rule, and ``--update`` writes it after a change of the
-die. The parent's bumps must be at least this dense over the macro for the drops below to hold.
+die. The rule leaves the die's north 24 um without a bump row, since a pad at y = 162 um would overhang the
+edge. The parent's bumps must be at least this dense over the macro for the drops below to hold.
 
 The static IR-drop limit of 3% per rail is shared out as 1.0% in the tile and 2.0% in the top, because the
 drops of the two levels add (saimaa-sdm specification, Power). Each level's run takes ideal supplies at its

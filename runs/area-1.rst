@@ -171,4 +171,18 @@ takes its band in each of the west region, the spine and the east region (commit
 between regions only through the spine. The trial that used the placeholder views had passed detailed
 placement with the old chains by chance of placement.
 
-Not run here: sign-off on either level.
+A trial of commit c381855 with the LVT-only trial tile's views then ran ahead of the clean build, to the
+ECO's second pass:
+
+::
+
+   after the tree's repair       setup +18.6 ps, hold +15.0 ps
+   after global route's repair   setup +20.3 ps (modulator/decision_select[4]), hold +15.0 ps, no overflow
+   routed, extracted             setup 22.7 hold 4.7 slew 3 capacitance 0 clock_pins 0
+   ECO pass 1                    189 cells new or resized, 146 wires removed for them
+                                 wires of 683 more nets removed, along their own pins across a gcell line
+                                 detailed route 49 minutes, 0 violations, no DRT-1231
+                                 setup 15.0 hold 4.8 slew 0 capacitance 0 clock_pins 0
+
+It was stopped in the second pass, to leave the machine to the clean build. Not run here: sign-off on
+either level.

@@ -272,6 +272,61 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 37,649 final
      - 5,083 (own cells)
+   * - area-1, tile A
+     - ``sdm_tile``
+     - 128
+     - global route; every size, LVT and SLVT in synthesis; rejected at 37.5% SLVT
+     - +10.3
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 39,905
+     - 4,047 (placed)
+   * - area-1, tile B
+     - ``sdm_tile``
+     - 128
+     - GDS and views; every size, LVT only in synthesis
+     - +10.1 (global route), +25.1 (final report)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 40,191
+     - 4,052 (placed)
+   * - area-1, top A
+     - ``saimaa_sdm``
+     - 128
+     - global route; placeholder tile views; modulator region 51.84 um wide
+     - +17.0
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 38,078
+     - not taken
+   * - area-1, top B
+     - ``saimaa_sdm``
+     - 128
+     - global route; placeholder tile views; modulator region 34.56 um wide
+     - +19.5
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 38,433
+     - not taken
+   * - area-1, top C
+     - ``saimaa_sdm``
+     - 128
+     - ECO pass 1, then stopped; tile B's views, chains by region
+     - +15.0 (ECO extraction)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 38,355 (global route)
+     - not taken
 
 Records
 -------
@@ -295,6 +350,7 @@ Records
    power-1
    signoff-8
    signoff-9
+   area-1
    workload
    sine-depth
    mutants
