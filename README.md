@@ -10,81 +10,52 @@ an APB register file.
 
 ![Routed top level](runs/saimaa_sdm_routed.png)
 
-The routed top level of run signoff-9 (final database, `make top-image TOP_STAGE=6_final`, scaled to 1,200
-pixels): the SRAM bank and ingress at the west edge, two rows of four tiles either side of the spine, and
-the modulator at the east end.
+The routed top level of run signoff-9 (release 1.4, final database, `make top-image TOP_STAGE=6_final`,
+scaled to 1,200 pixels): the SRAM bank and ingress at the west edge, two rows of four tiles either side of
+the spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.4 is commit 0e14b55, from run signoff-9 (`runs/signoff-9.rst`). `make signoff` at 0e14b55, in a
-new clone with an emptied build folder, ended `SIGNOFF_ALL PASS`. Both levels gave SIGNOFF PASS with
-`--record` (tile 27 checks, top 29 checks), every own check passed on the final netlists (flat timing, scan shift,
-four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
-`signoff run --release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks, top 30
-checks). At sign-off the tile holds +29.4 ps of setup and +6.1 ps of hold, and the top +12.0 and +11.0 ps,
-so both levels hold the +5 ps aimed at. The figures in the table below are those of run signoff-9 unless a
-row names another run; `runs/signoff.csv` holds them.
+Release 1.5 is being built from commit c83f574 (run signoff-10, `runs/signoff-10.rst` once it ends). It takes
+the tile to the outline that its smallest netlist needs and derives the die from it. Release 1.4
+(0e14b55, run signoff-9) stays the signed-off release until run signoff-10 and `make release` at c83f574
+have passed, and the figures in the table below are release 1.4's unless a row names run signoff-10.
 
-Run signoff-8's build at 6d5b9fd reached the same power and passed sign-off on both levels, but held only
-+2.1 ps of setup at the top: the ECO's hold repair, which had no setup margin, put a hold buffer between
-`in_tag[2]` and its input buffer, ahead of the enable of a clock gate whose clock pin sits 150 ps ahead of
-the mean register. 0e14b55 gives that hold repair the ECO's setup margin (now 15 ps) and raises the ECO's
-setup goal to 10 ps; nothing before the ECO changed: the tile gave run signoff-8's sign-off figures to the
-last digit, and the top's routed database before the ECO was byte for byte run signoff-8's. That build is
-not the release.
+What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
 
-Power at the sustained workload is 206.2 mW for the top, against the target of at most 219.0 mW (10% below
-release 1.3's 243.3 mW), with each tile counted at its own run's 20.945 mW (22.921 mW in release 1.3);
-run signoff-9 read 206.21 mW, as run signoff-8 did.
-Run power-1 (`runs/power-1.rst`) found where release 1.3's power went, and two changes followed, both in
-836d411 and 6d5b9fd:
+- The tile's synthesis maps with every cell size, the sizes below x1 included, and to LVT cells only; the
+  repairs swap SLVT in where a path needs it (0.8% SLVT in the routed tile). The synthesized cells took
+  3,987 um² (4,942 in release 1.4), and the outline at 56% is 108.486 x 72.416 um (7,856.1 um², was
+  9,603.8).
+- The modulator's region is 34.56 um wide and about 136 um tall (was 51.84 by 91), and the die is
+  561.654 x 162.270 um (91,140 um², 17.7% below release 1.4's 110,734 um² and 8.6% below the target of
+  99,660 um²). The specification (Physical plan, Top) gives how the width and the height are made up.
+- The top's scan chains take their share of each region, so that no scan link runs over a tile row.
+- The ECO counts the port budgets from the register that sign-off picks at each corner. On release 1.4's
+  final database its extraction then read sign-off's +12.0 ps of setup and +11.0 ps of hold on every
+  endpoint, where it had read +16.3 and +11.9. Its setup goal is now sign-off's 5 ps.
+- The ECO unroutes the nets whose own wire runs along one of their pins across a gcell line, the cause of
+  the DRT-1231 stops (specification, Physical plan). The trial's first pass unrouted 683 such nets and
+  routed with no stop and no violation.
+- The clock-slew fix after the tree counts its misses again on a new estimate.
+- The top's IR-drop sources follow the new die (`scripts/bumps.py --update`).
 
-- Each SRAM is clocked through a clock gate on its chip enable. The SRAM's Liberty model charges every clock
-  edge whether the SRAM is enabled or not, and at the workload each SRAM is enabled in 12% of cycles.
-- The tile's flow downsizes every logic cell after the tree, the sizes below x1 included, and repair gives
-  drive back where slew (60% of the limit) and timing (10 ps of setup) need it.
+In run signoff-10 the tile gave SIGNOFF PASS (27 checks) with +25.1 ps of setup, +7.0 ps of hold, 17.288 mW
+(20.945 in release 1.4) and an IR drop of 0.41% (VDD) and 0.39% (VSS). CI (`bash .ci/run`, empty HOME)
+passed in 1478 s on a clean clone of c83f574, beside the top's routing of run signoff-10.
 
-| Top, mW | Release 1.3 | Release 1.4 |
-|---|---|---|
-| Clock network | 3.639 | 3.455 |
-| Registers | 3.731 | 3.718 |
-| Combinational | 11.224 | 11.460 |
-| Tiles (eight, each at its own run's figure) | 183.37 | 167.56 |
-| SRAMs (2 mW each assumed, plus Liberty pin power) | 41.38 | 20.02 |
-| Total (`power_mw`) | 243.34 | 206.21 |
-
-The breakdown by unit, component and threshold voltage is in `runs/signoff-8.rst` (run signoff-9's differs
-by at most 0.002 mW a group) and the integration notes; `make power-report` writes it from a build.
+Release 1.4 (0e14b55) was signed off on both levels at 206.2 mW for the top, with +12.0 ps of setup and
++11.0 ps of hold at the top and +29.4 and +6.1 ps in the tile (`runs/signoff-9.rst`). To rebuild it, run
+`git checkout 0e14b55`, make `build/` a link to an empty folder outside the checkout, and run
+`make signoff`, then `make release`; `make signoff` took 4 hours 29 minutes in run signoff-9. Earlier
+releases: 1.3 (e59a6aa, signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb1,
+signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0
+(1f79323, not signed off). The RTL was frozen at commit fa1fb35; the one RTL change since, the SRAM clock
+gate of release 1.4, has the power breakdown as its reason (specification, Power).
 
 Sign-off's power takes its activity from a simulation without cell delays, so it holds no glitch power.
-A delay-annotated replay of tile 0 over 1,024 clocks of the workload (`make glitch` on run signoff-8's
-tile) read 21.44 mW of switching and internal power without delays and 30.13 mW with them, so glitching adds
-about 8.7 mW to each tile (28.8% of the delayed figure), 4.5 mW of it in the mixer's multipliers. Counted
-for eight tiles from tile 0 alone, that is about 70 mW that the sign-off figure does not hold.
-
-Run signoff-9 is the third build of release 1.4. The first, at 836d411, failed the tile's sign-off by
-4.1 ps of setup on a path through two downsized cells with slow slews, and was stopped; 6d5b9fd bounds the
-slew after the recovery and leaves 10 ps of setup in the tile's repairs; the second, at 6d5b9fd (run
-signoff-8), is described above. Earlier releases: 1.3 (e59a6aa,
-signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb1, signed off by
-`signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0 (1f79323, not signed
-off).
-
-CI (`bash .ci/run`, empty HOME) passed in 1448 s on a clean clone of 0e14b55, beside the top's ECO stage;
-the commits after it change only the README, the documents and the run records. A second CI run, on
-8aa9674, also passed, in 4616 s: it shared the machine with a `make release` run that ran it out of memory
-(`runs/signoff-9.rst`). That release run was stopped without a verdict; the release runs that count are
-the two above.
-The RTL was frozen at commit fa1fb35; release 1.4's one RTL change since, the SRAM clock gate, has the
-breakdown as its reason (specification, Power). To rebuild the release, run `git checkout 0e14b55`, make
-`build/` a link to an empty folder outside the checkout, and run `make signoff`, then `make release`. In run
-signoff-9 on this machine (15 cores, 48 GB) `make signoff` took 4 hours 29 minutes: the tile's flow 47 minutes,
-the top's flow 158 (60 to its routed database, 94 for the ECO's two passes and one retry, with a CI run
-beside the ECO; a trial of the new ECO stage on run signoff-8's routed top ran beside the tile's flow and the
-top's first hour), the top's sign-off 31 minutes
-at -j 8, the own checks 17 and the views 14, with the tile's sign-off (32 minutes at -j 4) beside the top's
-flow. The release runs took 27 minutes for the tile (at -j 4, beside the own checks and views) and 36 minutes
-at -j 8 for the top (its first three minutes beside the tile's).
+A delay-annotated replay of release 1.4's tile 0 over 1,024 clocks of the workload (`make glitch`, run
+signoff-8) read about 8.7 mW a tile more with delays than without, 4.5 mW of it in the mixer's multipliers.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -101,8 +72,8 @@ at -j 8 for the top (its first three minutes beside the tile's).
 | Modulator loop paths, no exception (own script) | met | worst +56.7 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`) | `scripts/loop_paths.tcl`, `make loop-report`, run signoff-9 |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.36%, VSS 0.42%; top VDD 1.07%, VSS 1.25% | run signoff-9 |
 | DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-9 |
-| Tile outline | 3:2 at 56%, at most 9,604 um² | 120.096 x 79.968 um (9,603.8 um²) | run signoff-3 |
-| Top die | derived from the tile, at most 110,734 um² | 624.240 x 177.390 um (110,734 um²) | run signoff-3 |
+| Tile outline | 3:2 at 56% of its own netlist, at most 9,604 um² | 108.486 x 72.416 um (7,856.1 um²; release 1.4: 120.096 x 79.968 um, 9,603.8 um²) | run signoff-10 |
+| Top die | derived from the tile, at most 99,660 um² (release 1.4 less 10%) | 561.654 x 162.270 um (91,140 um²) by the geometry; release 1.4: 624.240 x 177.390 um (110,734 um²) | commit c83f574; run signoff-10's top pending |
 | Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 41,016 placed and routed (4,769 um², 5,057 in release 1.3) | run signoff-9 |
 | Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,534 synthesized, 37,649 in the final top (5,082.6 um²) | run signoff-9 |
 | SLVT share | at most 35% | tile 21.2%, top 21.5% | `scripts/check_vt_share.tcl`, run signoff-9 |
@@ -118,41 +89,37 @@ cut.
 
 ## Open
 
-Closed in release 1.4: the power target (206.2 mW against 219.0), the +5 ps of setup and hold on both
-levels (tile +29.4 and +6.1 ps, top +12.0 and +11.0 ps, run signoff-9), SIGNOFF PASS with and without
-`--release` on both levels, every own check, `signoff lock`.
+Open for release 1.5: the top's sign-off, the own checks and the views of run signoff-10 (running), and
+`make release` at c83f574, to be run alone right after `make signoff`. The area target (at most 99,660 um²)
+is met by the die's geometry (91,140 um²); sign-off's figure for it comes with the top's run.
 
-- Glitch power: sign-off's figure leaves it out. A delay-annotated replay of tile 0 (`make glitch`, run
-  signoff-8, whose tile is the same as run signoff-9's: same sign-off figures, cells and wire length) read
-  8.7 mW a tile more with delays than without (28.8% of the delayed figure, 39% in the
-  multipliers). The mixer's multipliers and the interpolators' adder trees glitch most. No glitch fix is in
-  release 1.4, and none is claimed.
-- Synthesis with the sizes below x1 allowed (ABC) read 17.40 mW for the tile after the tree (run power-1),
-  against 20.69 mW for the downsizing that was adopted, but the smaller netlist sizes a smaller outline at the
-  56% utilization that the floorplan holds, and the outline and die stay as in release 1.3. Not adopted.
+Closed in release 1.4 and kept: the power target (206.2 mW against 219.0), the +5 ps of setup and hold on
+both levels, SIGNOFF PASS with and without `--release` on both levels, every own check, `signoff lock`.
+
+- Glitch power: sign-off's figure leaves it out. A delay-annotated replay of release 1.4's tile 0
+  (`make glitch`, run signoff-8) read 8.7 mW a tile more with delays than without (28.8% of the delayed
+  figure, 39% in the multipliers). No glitch fix is in either release, and none is claimed. The replay was
+  not repeated on the new tile.
 - The top keeps x1 as its smallest size: with the `xp` cells free, a port path from `in_tag` missed setup by
   7.0 ps at global route (run power-1). Not pursued further.
 - The sum tree's first adder sits between the column sums and its register (run signoff-4: adder at
   x = 302 um, register at 507 um), so one cycle carries two long wires; the ECO buffers it. Scan flip-flops
-  cannot be upsized by repair, since `SDF*` stays on the don't-use list (specification, Power); a column-sum
-  SDFHx1 drove 12 fF at 160 ps of slew in the branch build. Not changed.
-- The ECO stage's first incremental route of a pass stops now and then with DRT-1231 on an untouched
-  register pin (runs signoff-2, signoff-3, signoff-6, signoff-7, signoff-8 and signoff-9, in the last two on
-  `registers/carrier[5].frequency_value[31]` SE) and routes clean on the retry that unroutes that pin's net.
-  The cause was not found.
+  cannot be upsized by repair, since `SDF*` stays on the don't-use list (specification, Power). Not changed.
 - The locked clock-gate model `tb/models/ICGx1_ASAP7_75t_L.v` latches its enable by a nonblocking
   assignment. Under Verilator, with the SRAMs behind clock gates, the workload then fails at clock 85, since
   the SRAMs sample their address after it has moved on. Sign-off's bench builds its own model from the
   Liberty and passes, and the project's Icarus benches (four-state, scan shift) pass with the locked model;
-  the glitch replay compiles its own model (`scripts/glitch_clock_gate.v`).
+  the glitch replay compiles its own model (`scripts/glitch_clock_gate.v`). The bench is locked, so this
+  stays.
 - One top mutant (`status_crossing.take` inverted) and three tile mutants survive; `doc/verification.rst`
   (Known gaps) gives why no test at the ports can see them.
-- The top's setup margin rests on the ECO's goal covering the 4 to 5 ps by which sign-off read the input
-  paths below the flow's last extraction (runs signoff-6 and signoff-8); the flow does not count the port
-  budgets from sign-off's own mean register. The worst setup paths are still inputs to clock gates' enables
-  (`in_valid` and `in_tag[2]` to `count_gate`, +12.0 and +12.3 ps, run signoff-9).
-- The clock-slew fix in the clock-tree hook counts the same pins after acting as before (85 in run
-  signoff-3), since the count is taken without a new estimate; the routed result is what the ECO checks.
+- The worst top setup paths are still inputs to clock-gate enables, whose clock pins sit about 150 ps ahead
+  of the mean register. The ECO now reads them as sign-off does, so the margin no longer rests on a goal
+  above sign-off's; the flow's repairs before the ECO still count the budgets from the register chosen for
+  both corners.
+- The four small cells with a pin of only two router access points (`OAI21xp5`, `MAJIxp5`, `O2A1O1Ixp5`,
+  `OAI31xp67`) are allowed on that measurement and on release 1.4's routed tile; three of them had not been
+  routed in this design before.
 
 ## Layout of the repository
 
