@@ -10,7 +10,7 @@ an APB register file.
 
 ![Routed top level](runs/saimaa_sdm_routed.png)
 
-The routed top level of run signoff-9 (release 1.4, final database, `make top-image TOP_STAGE=6_final`,
+The routed top level of run signoff-10 (final database, `make top-image TOP_STAGE=6_final`,
 scaled to 1,200 pixels): the SRAM bank and ingress at the west edge, two rows of four tiles either side of
 the spine, and the modulator at the east end.
 
@@ -40,9 +40,12 @@ What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
 - The clock-slew fix after the tree counts its misses again on a new estimate.
 - The top's IR-drop sources follow the new die (`scripts/bumps.py --update`).
 
-In run signoff-10 the tile gave SIGNOFF PASS (27 checks) with +25.1 ps of setup, +7.0 ps of hold, 17.288 mW
-(20.945 in release 1.4) and an IR drop of 0.41% (VDD) and 0.39% (VSS). CI (`bash .ci/run`, empty HOME)
-passed in 1478 s on a clean clone of c83f574, beside the top's routing of run signoff-10.
+In run signoff-10 both levels gave SIGNOFF PASS with `--record`: the tile (27 checks) with +25.1 ps of
+setup, +7.0 ps of hold, 17.288 mW (20.945 in release 1.4) and an IR drop of 0.41% (VDD) and 0.39% (VSS), and
+the top (29 checks) with +24.0 ps of setup, +12.1 ps of hold, 177.17 mW (206.21), an IR drop of 1.01% and
+1.21%, and a die of 91,140 um². The ECO's last extraction read the same +24.0 and +12.1 ps. The own checks
+and the views of that run, and `make release`, had not ended when this was written (`runs/signoff-10.rst`).
+CI (`bash .ci/run`, empty HOME) passed in 1478 s on a clean clone of c83f574, beside the top's routing.
 
 Release 1.4 (0e14b55) was signed off on both levels at 206.2 mW for the top, with +12.0 ps of setup and
 +11.0 ps of hold at the top and +29.4 and +6.1 ps in the tile (`runs/signoff-9.rst`). To rebuild it, run
