@@ -6,11 +6,11 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-9 (``runs/signoff-9.rst``, commit 0e14b55), the database of release
-1.4, built from an emptied build folder and signed off on both levels, where this document names that run.
-Figures that name run signoff-2 or run tile-4 were not measured again: the floorplan and the pin placement
-have not changed since run signoff-2, and the tile's outline and pins are those of run tile-4. Power and IR
-drop were measured on the sustained workload of 12,800 clocks.
+The figures below come from run signoff-10 (``runs/signoff-10.rst``, commit c83f574), the database of
+release 1.5, built from an emptied build folder and signed off on both levels, where this document names
+that run. Figures that name run signoff-2 or run tile-4 were not measured again. Power and IR drop were
+measured on the sustained workload of 12,800 clocks. Release 1.5 changes the outline of the tile and the die
+and the pin positions along the edges, not the pins, their edges or their layers.
 
 Views
 -----
@@ -18,8 +18,8 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. In run signoff-9 ``make views`` took 14 minutes at 4 threads, most of it
-in its openroad sessions (13 minutes in run signoff-2).
+ends with ``make views``. In run signoff-10 ``make views`` took 13 minutes at 4 threads, most of it
+in its openroad sessions.
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +100,12 @@ committed constraints by more than the reference register's own offset from the 
 Outline and pins
 ----------------
 
-The top's die is 624.240 x 177.390 um (110,734 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (622.080, 175.230) um (final database of run signoff-9). The tile is
-120.096 x 79.968 um (run tile-4). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
+The top's die is 561.654 x 162.270 um (91,140 um²) with its origin at the lower left corner, and its core
+runs from (2.160, 2.160) to (559.494, 160.110) um (final database of run signoff-10). The tile is
+108.486 x 72.416 um (7,856.1 um², run signoff-10). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run signoff-9 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-10 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -127,113 +127,113 @@ pins of a group along the edge, y on the west and east edges and x on the north 
      - ``pclk``
      - west
      - M4
-     - 62.844
-     - 62.844
+     - 55.260
+     - 55.260
      -
    * - 2
      - ``presetn``
      - west
      - M4
-     - 63.132
-     - 63.132
+     - 55.548
+     - 55.548
      -
    * - 3
      - ``apb_paddr[0:11]``
      - west
      - M4
-     - 63.420
-     - 66.588
+     - 55.836
+     - 59.004
      -
    * - 4
      - ``apb_penable``
      - west
      - M4
-     - 66.876
-     - 66.876
+     - 59.292
+     - 59.292
      -
    * - 5
      - ``apb_prdata[0:31]``
      - west
      - M4
-     - 67.164
-     - 76.092
+     - 59.580
+     - 68.508
      -
    * - 6
      - ``apb_pready``
      - west
      - M4
-     - 76.380
-     - 76.380
+     - 68.796
+     - 68.796
      -
    * - 7
      - ``apb_psel``
      - west
      - M4
-     - 76.668
-     - 76.668
+     - 69.084
+     - 69.084
      -
    * - 8
      - ``apb_pslverr``
      - west
      - M4
-     - 76.956
-     - 76.956
+     - 69.372
+     - 69.372
      -
    * - 9
      - ``apb_pwdata[0:31]``
      - west
      - M4
-     - 77.244
-     - 86.172
+     - 69.660
+     - 78.588
      -
    * - 10
      - ``apb_pwrite``
      - west
      - M4
-     - 86.460
-     - 86.460
+     - 78.876
+     - 78.876
      -
    * - 11
      - ``clk``
      - west
      - M4
-     - 87.036
-     - 87.036
+     - 79.452
+     - 79.452
      -
    * - 12
      - ``rst_n``
      - west
      - M4
-     - 87.612
-     - 87.612
+     - 80.028
+     - 80.028
      -
    * - 13
      - ``in_data[0:31]``
      - west
      - M4
-     - 87.900
-     - 96.828
+     - 80.316
+     - 89.244
      -
    * - 14
      - ``in_ready``
      - west
      - M4
-     - 97.116
-     - 97.116
+     - 89.532
+     - 89.532
      -
    * - 15
      - ``in_tag[0:2]``
      - west
      - M4
-     - 97.404
-     - 97.980
+     - 89.820
+     - 90.396
      -
    * - 16
      - ``in_valid``
      - west
      - M4
-     - 98.268
-     - 98.268
+     - 90.684
+     - 90.684
      -
    * - 1
      - ``scan_en``
@@ -268,28 +268,28 @@ pins of a group along the edge, y on the west and east edges and x on the north 
      - north
      - M7
      - 70.096
-     - 547.984
+     - 503.440
      - ``scan_out``
    * - 6
      - ``scan_out[0:31]``
      - north
      - M7
-     - 77.584
-     - 555.408
+     - 76.816
+     - 510.160
      - ``scan_in``
    * - 1
      - ``out_bits[0:3]``
      - east
      - M4
-     - 86.460
-     - 87.324
+     - 78.876
+     - 79.740
      -
    * - 2
      - ``out_valid``
      - east
      - M4
-     - 87.612
-     - 87.612
+     - 80.028
+     - 80.028
      -
 
 Routing over the macro
@@ -302,8 +302,8 @@ wires. Signals enter at the edge pins on the pin's own layer.
 
 M8 and M9 carry the macro's power mesh over the whole die. The M8 straps are horizontal, 1.92 um wide, with
 one strap of each net every 6 um and VSS 3 um above VDD. The M9 straps are vertical, 1.92 um wide, with VDD
-at x = 10 + 12k um and VSS at x = 16 + 12k um. Both layers are the supply pins in the abstract (52 VDD and
-51 VSS straps on M9, 29 of each on M8). Below them, vertical M7 straps 0.544 um wide, one of each net every
+at x = 10 + 12k um and VSS at x = 16 + 12k um. Both layers are the supply pins in the abstract (46 of each net on
+M9 and 26 of each on M8). Below them, vertical M7 straps 0.544 um wide, one of each net every
 5.4 um, feed the tiles' M6 supply straps and the cells' M6 straps. The parent connects its supply to the M9
 straps from above and routes no signal on M8 or M9 over the macro.
 
@@ -353,78 +353,79 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - Run
    * - top
      - VDD
-     - 1.07% (7.48 mV)
-     - ``carrier[6].tile``
+     - 1.01% (7.10 mV)
+     - ``carrier[4].tile``
      - 2.0%
-     - signoff-9
+     - signoff-10
    * - top
      - VSS
-     - 1.25% (8.76 mV)
+     - 1.21% (8.46 mV)
      - ``carrier[0].tile``
      - 2.0%
-     - signoff-9
+     - signoff-10
    * - tile
      - VDD
-     - 0.36% (2.49 mV)
-     - ``mixer``
+     - 0.41% (2.88 mV)
+     - ``sine_table``
      - 1.0%
-     - signoff-9
+     - signoff-10
    * - tile
      - VSS
-     - 0.42% (2.95 mV)
-     - ``mixer``
+     - 0.39% (2.72 mV)
+     - ``sine_table``
      - 1.0%
-     - signoff-9
+     - signoff-10
 
-Added up, the drops are 1.43% on VDD and 1.67% on VSS against the 3% limit.
+Added up, the drops are 1.43% on VDD and 1.60% on VSS against the 3% limit.
 
 Power
 -----
 
 The figures are sign-off's, at TT, on the sustained workload of 12,800 clocks, with each tile counted at its
 own run's figure and each SRAM at its Liberty pin power plus the 2 mW that the power set-up assumes for its
-array. The macro draws 206.2 mW (run signoff-9), of which the eight tiles take 167.6 mW at 20.945 mW each.
+array. The macro draws 177.2 mW (run signoff-10), of which the eight tiles take 138.3 mW at 17.288 mW each.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Release 1.3 (mW)
      - Release 1.4 (mW)
+     - Release 1.5 (mW)
    * - Clock network
-     - 3.639
      - 3.455
+     - 3.338
    * - Registers
-     - 3.731
      - 3.718
+     - 3.732
    * - Combinational
-     - 11.224
      - 11.460
+     - 11.785
    * - Tiles
-     - 183.37
      - 167.56
+     - 138.30
    * - SRAMs
-     - 41.38
+     - 20.02
      - 20.02
    * - Total
-     - 243.34
      - 206.21
+     - 177.17
 
-The macro's own logic draws 18.6 mW: the modulator 9.97 mW, the sum tree 3.11, the shared clock tree 2.04,
-the feeders 1.19, the delay buffers 0.97 and the ingress 0.39. In the tile, the mixer takes 8.04 mW, the CIC
-filters 4.50, the interpolators 3.50, the sine table 3.30, the NCO 0.63, and the control, the port registers
-and the shared clock tree 0.99. The tile's power is 11.55 mW internal, 9.31 switching and 0.09 leakage. LVT
-cells take 16.74 mW of it and SLVT cells 4.21. ``make power-report`` writes these tables from a build.
+The tile's power is 8.53 mW internal, 8.73 switching and 0.03 leakage (run signoff-10); with 0.8% SLVT cells
+its leakage is a third of release 1.4's. The split by unit was taken on release 1.4 and not again: there the
+macro's own logic drew 18.6 mW (the modulator 9.97 mW, the sum tree 3.11, the shared clock tree 2.04, the
+feeders 1.19, the delay buffers 0.97 and the ingress 0.39), and the tile's mixer 8.04 mW, its CIC filters 4.50,
+its interpolators 3.50 and its sine table 3.30. ``make power-report`` writes these tables from a build.
 
 Each SRAM is clocked only in the cycles that read or write it (12% of cycles in the workload). Its Liberty
 model charges 1.345 pJ to every clock edge, so an SRAM clocked in every cycle would draw about 2.7 mW more
 than in the workload (a figure from the Liberty, not a run).
 
 Sign-off's activity comes from a simulation without cell delays, so these figures hold no glitch power. A
-delay-annotated replay of tile 0 over 1,024 clocks of the workload (``make glitch``, run signoff-8, whose tile
-is the same as run signoff-9's) read
+delay-annotated replay of release 1.4's tile 0 over 1,024 clocks of the workload (``make glitch``, run
+signoff-8) read
 21.44 mW of switching and internal power without delays and 30.13 mW with them: glitching adds about
-8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. The chip's power budget should allow for it.
+8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. It was not repeated on release 1.5's tile. The
+chip's power budget should allow for it.
 
 Clocks and port timing
 ----------------------
@@ -441,20 +442,21 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 569.1, 443.8, 373.8 ps
+     - 587.8, 459.0, 386.8 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - 179.5, 131.6, 104.7 ps
+     - 185.7, 136.3, 108.4 ps
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run signoff-9; its sign-off run gives 569.1 ps at SS too). The top's registers are balanced against the
-tiles' registers, whose mean latency is taken for the slew at each tile's clock pin, so that this mean lies
-within about 4 ps of the mean over all registers of the macro. The registers at the ports are clocked
-within 14.3 ps of that mean at SS on ``clk``, against a bound of 44.4 ps, and within 28.2 ps on ``pclk``, against
-500 ps (run signoff-9). Inside each tile the mean arrival is 241.7 ps at SS with the same driver (run signoff-9).
+run signoff-10; its sign-off run gives 587.8 ps at SS too). The top's registers are balanced against the
+tiles' registers, whose mean latency is taken for the slew at each tile's clock pin; in run signoff-9 the
+top's mean lay within about 4 ps of the mean over all registers of the macro, which was not measured again.
+The registers at the ports are clocked within 37.5 ps of that mean at SS on ``clk``, against a bound of
+44.4 ps, and within 30.3 ps on ``pclk``, against 500 ps (run signoff-10). Inside each tile the mean arrival is
+243.3 ps at SS with the same driver (run signoff-10).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
 mean arrival at which its data may still change, and an output's budget the time before the next mean
@@ -466,27 +468,27 @@ arrival that the parent needs.
    * - Ports
      - Clock
      - Budget in ``func``
-     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min (``make views``, run signoff-9)
+     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min (``make views``, run signoff-10)
    * - ``in_valid``, ``in_tag``, ``in_data``
      - ``clk``
      - 400 ps input delay
-     - 1008.8 and 529.3 ps
+     - 1028.4 and 547.2 ps
    * - ``in_ready``
      - ``clk``
      - 400 ps output delay
-     - -208.8 and -529.3 ps
+     - -228.4 and -547.2 ps
    * - ``out_valid``, ``out_bits``
      - ``clk``
      - 310 ps output delay
-     - -298.8 and -529.3 ps
+     - -318.4 and -547.2 ps
    * - ``apb_*`` inputs
      - ``pclk``
      - 4.0 ns input delay
-     - 4197.0 and 162.0 ps
+     - 4203.5 and 167.8 ps
    * - ``apb_*`` outputs
      - ``pclk``
      - 4.0 ns output delay
-     - 3803.0 and -162.0 ps
+     - 3796.5 and -167.8 ps
 
 The budgets hold with a BUFx2 (LVT) driver at every input and 5 fF of load at every output (10 fF on the
 APB ports). The scan ports on ``clk`` have 0.3 ns in ``func`` and 4.0 ns in ``shift``, and
@@ -544,7 +546,7 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-signoff-9).
+signoff-10).
 
 Estimates and checks not made
 -----------------------------
@@ -552,7 +554,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 227 of 1,134 in the top and 36 of 104 in the tile (run signoff-9). LVS
+DRC ran on sampled windows: 194 of 969 in the top and 36 of 88 in the tile (run signoff-10). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -561,6 +563,6 @@ memory's layout must be placed in them before tape-out. Standard cells and vias 
 share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
-The modulator's loop paths meet setup at SS with no exception: worst slack +56.7 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run signoff-9,
+The modulator's loop paths meet setup at SS with no exception: worst slack +35.1 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-10,
 ``runs/loop_paths.rpt``).

@@ -272,6 +272,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 37,649 final
      - 5,083 (own cells)
+   * - signoff-10
+     - ``sdm_tile``
+     - 128
+     - GDS; every size in synthesis, LVT only; outline 108.486 x 72.416 um; sign-off: SIGNOFF PASS, 17.288 mW
+     - +25.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 40,191 placed
+     - 4,214
+   * - signoff-10
+     - ``saimaa_sdm``
+     - 128
+     - GDS after two ECO passes; die 561.654 x 162.270 um; sign-off: SIGNOFF PASS, 177.17 mW; flat timing met (SS setup +24.1 ps)
+     - +24.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 38,594 final
+     - 5,155 (own cells)
    * - area-1, tile A
      - ``sdm_tile``
      - 128
@@ -351,6 +373,7 @@ Records
    signoff-8
    signoff-9
    area-1
+   signoff-10
    workload
    sine-depth
    mutants

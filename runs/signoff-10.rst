@@ -24,8 +24,9 @@ clean clone of c83f574 (06:43 to 07:08, 1478 s, passed).
    top ECO                              06:53 to 08:07, 74 minutes, two passes, no DRT-1231
    top final and GDS                    08:07 to 08:11; the top flow step 148 minutes in all
    top signoff --record                 SIGNOFF PASS, 29 checks, 32 minutes at -j 8
-   own checks and views                 running when this was written; four-state, scan shift on both
-                                        levels and flat timing at SS in func had passed
+   own checks                           18 minutes, every check PASS
+   views                                13 minutes, exit 0
+   SIGNOFF_ALL PASS at 09:14 UTC; make signoff 4 hours 36 minutes
 
 The tile's flow and the top's up to the ECO's first pass gave the trial's figures to the last digit (run
 area-1). The top's ECO (``5_4_eco.summary``):
@@ -63,7 +64,23 @@ Sign-off
    port_skew SS    clk 37.5 ps (at most 44.4), pclk 30.3 ps (at most 500)
    IR drop         VDD 1.01%, VSS 1.21% (at most 2%); DRC 0 judged markers on 194 of 969 windows; 38,594 placed cells
 
-Both levels hold more than the +5 ps of setup and hold asked for. The worst top setup path is still an input
+Both levels hold more than the +5 ps of setup and hold asked for.
+
+Own checks (``build/logs/own_checks.log``):
+
+::
+
+   four-state      599 clocks without an unknown control output
+   scan shift      tile 655/656/656/656; top 1045/1045/1046 on clk and 781 on pclk, and the 32 tile chains
+   flat timing     SS func setup +24.1 ps, hold +24.3 ps; FF func hold +7.0 ps; SS and FF shift hold +24.3
+                   and +7.0 ps; 24,915 registers clocked
+   loop paths      worst +35.1 ps of 385 endpoints (decision to out_bits[3]), 0 exceptions on the loop
+   SLVT share      tile 309 of 40,191 cells (0.8%), top 8,080 of 38,594 (20.9%)
+   floorplan       tile all passed, top 90 passed, 0 failed
+
+The loop paths kept +35.1 ps against +56.7 ps in release 1.4. The modulator's region is now 136 um tall
+instead of 91, so the decision fan-out spans more of it; at global route the same region had read 2.5 ps
+better than the wide one (run area-1), and the routed figure was not compared between the two. The worst top setup path is still an input
 into a clock gate's enable, now ``ingress/next_slot_gate``. The port registers on ``clk`` are clocked within
 37.5 ps of the mean at SS, against 14.3 ps in release 1.4 and a bound of 44.4 ps; the nearest,
 ``carrier[1].buffer/reach[5]``, is 37.5 ps early.

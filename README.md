@@ -16,10 +16,17 @@ the spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.5 is being built from commit c83f574 (run signoff-10, `runs/signoff-10.rst` once it ends). It takes
-the tile to the outline that its smallest netlist needs and derives the die from it. Release 1.4
-(0e14b55, run signoff-9) stays the signed-off release until run signoff-10 and `make release` at c83f574
-have passed, and the figures in the table below are release 1.4's unless a row names run signoff-10.
+Release 1.5 is commit c83f574, from run signoff-10 (`runs/signoff-10.rst`). It takes the tile to the outline
+that its smallest netlist needs and derives the die from it. `make signoff` at c83f574, in a new clone with an
+emptied build folder, ended `SIGNOFF_ALL PASS` in 4 hours 36 minutes: both levels gave SIGNOFF PASS with
+`--record` (tile 27 checks, top 29), every own check passed on the final netlists (flat timing, scan shift,
+four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
+`make release` at the same commit was started alone on the machine right after it; its outcome is given
+below. The die is 561.654 x 162.270 um (91,140 um²), 17.7% below release 1.4's 110,734 um² and under the
+target of 99,660 um², with the tile at 108.486 x 72.416 um (7,856.1 um², was 9,603.8). At sign-off the tile
+holds +25.1 ps of setup and +7.0 ps of hold, and the top +24.0 and +12.1 ps. The top draws 177.17 mW at the
+workload (206.21 in release 1.4) with each tile at 17.288 mW (20.945). The figures in the table below are
+those of run signoff-10 unless a row names another run; `runs/signoff.csv` holds them.
 
 What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
 
@@ -37,20 +44,25 @@ What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
 - The ECO unroutes the nets whose own wire runs along one of their pins across a gcell line, the cause of
   the DRT-1231 stops (specification, Physical plan). The trial's first pass unrouted 683 such nets and
   routed with no stop and no violation.
-- The clock-slew fix after the tree counts its misses again on a new estimate.
+- The clock-slew fix after the tree counts its misses again on a new estimate. Measured so on release 1.4's
+  placed top, it left all 9 pins that it found over 45 ps (see Open).
 - The top's IR-drop sources follow the new die (`scripts/bumps.py --update`).
 
-In run signoff-10 both levels gave SIGNOFF PASS with `--record`: the tile (27 checks) with +25.1 ps of
-setup, +7.0 ps of hold, 17.288 mW (20.945 in release 1.4) and an IR drop of 0.41% (VDD) and 0.39% (VSS), and
-the top (29 checks) with +24.0 ps of setup, +12.1 ps of hold, 177.17 mW (206.21), an IR drop of 1.01% and
-1.21%, and a die of 91,140 um². The ECO's last extraction read the same +24.0 and +12.1 ps. The own checks
-and the views of that run, and `make release`, had not ended when this was written (`runs/signoff-10.rst`).
-CI (`bash .ci/run`, empty HOME) passed in 1478 s on a clean clone of c83f574, beside the top's routing.
+`make release` (`signoff run --release` on both levels, one after the other): started at 09:18 UTC, running
+when this was written.
+
+CI (`bash .ci/run`, empty HOME) passed in 1478 s on a clean clone of c83f574, beside the top's routing of run
+signoff-10. The commits after c83f574 change only the README, the documents and the run records.
+
+To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
+checkout, and run `make signoff`, then `make release`. In run signoff-10 on this machine (15 cores, 48 GB)
+`make signoff` took 4 hours 36 minutes: the tile's flow 64 minutes (beside a trial of the top), the top's
+flow 148 (71 to its routed database, 74 for the ECO's two passes), the top's sign-off 32 minutes at -j 8, the
+own checks 18 and the views 13, with the tile's sign-off (39 minutes at -j 4) beside the top's flow.
 
 Release 1.4 (0e14b55) was signed off on both levels at 206.2 mW for the top, with +12.0 ps of setup and
-+11.0 ps of hold at the top and +29.4 and +6.1 ps in the tile (`runs/signoff-9.rst`). To rebuild it, run
-`git checkout 0e14b55`, make `build/` a link to an empty folder outside the checkout, and run
-`make signoff`, then `make release`; `make signoff` took 4 hours 29 minutes in run signoff-9. Earlier
++11.0 ps of hold at the top and +29.4 and +6.1 ps in the tile (`runs/signoff-9.rst`). It stays rebuildable
+the same way from 0e14b55; `make signoff` took 4 hours 29 minutes in run signoff-9. Earlier
 releases: 1.3 (e59a6aa, signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb1,
 signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0
 (1f79323, not signed off). The RTL was frozen at commit fa1fb35; the one RTL change since, the SRAM clock
@@ -63,26 +75,26 @@ signoff-8) read about 8.7 mW a tile more with delays than without, 4.5 mW of it 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Egress throughput | 4 bits every clock | 4.000 bits per clock, 12,800 clocks, 51,200 bits compared, 0 mismatches | bench run `workload` (`runs/workload.rst`), run signoff-3 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-9 |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-10 |
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
-| Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | run signoff-9 |
-| Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | run signoff-9 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` SIGNOFF PASS, 28 checks | run signoff-9 (0e14b55) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 14.3 ps on `clk` (at most 44.4) and 28.2 ps on `pclk` (at most 500); `--release` SIGNOFF PASS, 30 checks | run signoff-9 (0e14b55) |
-| Tile setup and hold, SS and FF, 5% OCV | at least 0 (+5 aimed at) | setup +29.4 ps (SS), hold +6.1 ps (FF) | run signoff-9 |
-| Top setup and hold, SS and FF, both modes | at least 0 (+5 aimed at) | setup +12.0 ps (SS, `in_valid` to the enable of `carrier[7].buffer/count_gate`), hold +11.0 ps (FF, `in_tag[1]` to `ingress/numbering`) | run signoff-9 |
-| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +13.2 ps, hold +26.4 ps; FF func hold +7.9 ps; SS shift hold +26.4 ps; FF shift hold +7.9 ps; all met | `scripts/flat_timing.sh`, run signoff-9 |
-| Modulator loop paths, no exception (own script) | met | worst +56.7 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`) | `scripts/loop_paths.tcl`, `make loop-report`, run signoff-9 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.36%, VSS 0.42%; top VDD 1.07%, VSS 1.25% | run signoff-9 |
-| DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-9 |
+| Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | run signoff-10 |
+| Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | run signoff-10 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` pending | run signoff-10 (c83f574) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 37.5 ps on `clk` (at most 44.4) and 30.3 ps on `pclk` (at most 500); `--release` pending | run signoff-10 (c83f574) |
+| Tile setup and hold, SS and FF, 5% OCV | at least +5 ps | setup +25.1 ps (SS), hold +7.0 ps (FF) | run signoff-10 |
+| Top setup and hold, SS and FF, both modes | at least +5 ps | setup +24.0 ps (SS, `in_valid` to the enable of `ingress/next_slot_gate`), hold +12.1 ps (FF, `carrier[3].buffer/reach[7]` to `carrier[3].buffer/room` SI) | run signoff-10 |
+| Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +24.1 ps, hold +24.3 ps; FF func hold +7.0 ps; SS shift hold +24.3 ps; FF shift hold +7.0 ps; all met | `scripts/flat_timing.sh`, run signoff-10 |
+| Modulator loop paths, no exception (own script) | met | worst +35.1 ps of 385 endpoints, none violating (`runs/loop_paths.rpt`; +56.7 ps in release 1.4) | `scripts/loop_paths.tcl`, run signoff-10 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile VDD 0.41%, VSS 0.39%; top VDD 1.01%, VSS 1.21% | run signoff-10 |
+| DRC, LVS, antennas | clean | both levels clean (DRC's 258 rules on sampled windows, 36 of 88 in the tile and 194 of 969 in the top; no ASAP7 LVS deck, metal traced; no antenna rules in the kit) | run signoff-10 |
 | Tile outline | 3:2 at 56% of its own netlist, at most 9,604 um² | 108.486 x 72.416 um (7,856.1 um²; release 1.4: 120.096 x 79.968 um, 9,603.8 um²) | run signoff-10 |
-| Top die | derived from the tile, at most 99,660 um² (release 1.4 less 10%) | 561.654 x 162.270 um (91,140 um²) by the geometry; release 1.4: 624.240 x 177.390 um (110,734 um²) | commit c83f574; run signoff-10's top pending |
-| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 41,274 synthesized, 41,016 placed and routed (4,769 um², 5,057 in release 1.3) | run signoff-9 |
-| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,534 synthesized, 37,649 in the final top (5,082.6 um²) | run signoff-9 |
-| SLVT share | at most 35% | tile 21.2%, top 21.5% | `scripts/check_vt_share.tcl`, run signoff-9 |
-| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-9 |
-| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-9 |
-| Power at the workload | top at most 219.0 mW | top 206.2 mW (release 1.3: 243.3), tile 20.945 mW (22.921) | run signoff-9 |
+| Top die | derived from the tile, at most 99,660 um² (release 1.4 less 10%) | 561.654 x 162.270 um (91,140 um², -17.7%); release 1.4: 624.240 x 177.390 um (110,734 um²) | run signoff-10 |
+| Tile cells | about 24,000 planned; locked ceiling 48,000, checked at 1.5 times | 39,939 synthesized, 40,191 placed and routed (4,214 um²; 4,769 in release 1.4) | run signoff-10 |
+| Top cells (own logic) | about 14,000 planned; locked ceiling 28,000, checked at 1.5 times | 29,534 synthesized, 38,594 in the final top (5,155.5 um²) | run signoff-10 |
+| SLVT share | at most 35% | tile 0.8%, top 20.9% | `scripts/check_vt_share.tcl`, run signoff-10 |
+| Scan chains | every flop but the reset synchronizers' | tile 655/656/656/656; top 1045/1045/1046 clk and 781 pclk, plus 32 tile chains, all shifted | `scripts/scan_shift.sh`, run signoff-10 |
+| Control outputs known after reset (four-state) | none unknown | 599 clocks checked, none unknown | `scripts/fourstate.sh`, run signoff-10 |
+| Power at the workload | top not above release 1.4's 206.2 mW | top 177.17 mW (206.21), tile 17.288 mW (20.945) | run signoff-10 |
 
 The tile is 1.7 times its planned cell count at the smallest sine-table depth that the plan accepts (128).
 The planned 24,000 cells assumed about 0.145 um² a cell; the eight mixer multipliers and the unrolled CIC
@@ -92,12 +104,12 @@ cut.
 
 ## Open
 
-Open for release 1.5: the top's sign-off, the own checks and the views of run signoff-10 (running), and
-`make release` at c83f574, to be run alone right after `make signoff`. The area target (at most 99,660 um²)
-is met by the die's geometry (91,140 um²); sign-off's figure for it comes with the top's run.
+Open for release 1.5: `make release` at c83f574 (running, see Status).
 
-Closed in release 1.4 and kept: the power target (206.2 mW against 219.0), the +5 ps of setup and hold on
-both levels, SIGNOFF PASS with and without `--release` on both levels, every own check, `signoff lock`.
+Closed in release 1.5: the area target (91,140 um² against at most 99,660), power not above release 1.4's
+(177.17 mW), at least +5 ps of setup and hold on both levels, SIGNOFF PASS with `--record` on both levels,
+every own check, IR drop, port skew, DRC, the cause of the DRT-1231 stops, and the ECO reading the port
+budgets as sign-off does. `signoff lock` is checked with the release run.
 
 - Glitch power: sign-off's figure leaves it out. A delay-annotated replay of release 1.4's tile 0
   (`make glitch`, run signoff-8) read 8.7 mW a tile more with delays than without (28.8% of the delayed
@@ -120,6 +132,14 @@ both levels, SIGNOFF PASS with and without `--release` on both levels, every own
   of the mean register. The ECO now reads them as sign-off does, so the margin no longer rests on a goal
   above sign-off's; the flow's repairs before the ECO still count the budgets from the register chosen for
   both corners.
+- The clock-slew fix after the tree does not close the misses it finds. Run with the new count on release
+  1.4's placed top, it moved 9 sinks over 45 ps to three new buffers, and the new estimate read the same 9
+  pins over 45 ps, up to 88.0 ps, on the new buffers' nets (`runs/signoff-10.rst`). It did not act in run
+  signoff-10, which had no miss, and in release 1.4 the ECO's clock step on extracted wires closed those
+  pins. Reworking it, or taking it out, is left for a later release.
+- The loop paths hold +35.1 ps, against +56.7 ps in release 1.4, since the modulator's region is now 136 um
+  tall; the port registers on `clk` are clocked within 37.5 ps of the mean, against 14.3 ps in release 1.4
+  and the bound of 44.4 ps.
 - The four small cells with a pin of only two router access points (`OAI21xp5`, `MAJIxp5`, `O2A1O1Ixp5`,
   `OAI31xp67`) are allowed on that measurement and on release 1.4's routed tile; three of them had not been
   routed in this design before.
