@@ -577,7 +577,9 @@ After the tree, a leaf whose register clock pins exceed 45 ps of slew at SS on e
 stronger driver, and its sinks that still miss a buffer for each group of them within 20 um of one another;
 sign-off's limit is 60 ps at TT, and routed leaves came out slower than their estimate. The misses are
 counted again on a new estimate afterwards. Counted without one, as before, the count after the fix
-repeated the count before it (9 and 9 pins in run signoff-9). One buffer at the
+repeated the count before it (9 and 9 pins in run signoff-9). Counted again on release 1.4's placed top, the
+same 9 pins were still over 45 ps on the three new buffers' nets, up to 88.0 ps, so the fix does not close
+what it finds; the ECO's clock step on extracted wires closed them there (run signoff-10). One buffer at the
 centre of all of a leaf's misses had left a far register 96 um from it, at 73.6 ps once routed (run
 signoff-2). The egress registers, at the east end of the spine, are reached about
 60 ps before the ingress registers at the west end, while every port register must be clocked within 5%
@@ -619,7 +621,8 @@ on the mean but 609.9 ps late. That was the whole of the 4.3 ps by which the ECO
 sign-off (+16.3 against +12.0 ps). With the registers chosen per corner, the ECO's extraction session read
 +12.0 ps of setup and +11.0 ps of hold on that database, every endpoint within 0.001 ps of sign-off; the
 flow's extracted parasitics and sign-off's were the same. The ECO's goal is therefore sign-off's own margin
-of 5 ps, for setup and hold. The SDC that the flow writes after the tree keeps the register chosen on
+of 5 ps, for setup and hold. In run signoff-10 the ECO's last extraction read +24.0 ps of setup and +12.1 ps
+of hold, and sign-off +23.96 and +12.14 ps. The SDC that the flow writes after the tree keeps the register chosen on
 estimated wires: on run signoff-6's final database the ECO read +9.0 ps of setup and +12.0 ps of hold where
 sign-off read +3.7 and +10.5 ps, and +2.2 and +10.5 ps with the SDC read again. In run signoff-7 the ECO's
 last extraction read +10.7 ps of setup and +12.0 ps of hold, sign-off +10.9 and +12.0 ps. The setup repair,
@@ -650,7 +653,7 @@ freeze, the tile's cells took 4,942 um² and the outline was 120.096 x 79.968 um
 take 3,987 um², and the outline is 108.486 x 72.416 um. ABC maps to LVT cells only. Offered SLVT as well, it
 took SLVT cells as freely as LVT ones of the same area, and the placed tile was 37.5% SLVT against the
 limit of 35% (run area-1). The timing repairs swap SLVT in where a path needs it, which left 0.8% SLVT in
-the routed trial tile.
+the routed tile of run signoff-10.
 
 After the tree, every logic cell off the clock network takes the smallest cell of its function and
 threshold voltage. Repair then gives drive back where it is needed, before detailed placement: slew is held
