@@ -193,4 +193,22 @@ the new estimate then read 9 pins over 45 ps on the three new nets, up to 88.0 p
 release 1.4 the ECO's clock step on extracted wires closed those pins. The fix as it stands does not close
 the misses it finds.
 
+make release at c83f574
+-----------------------
+
+``make release`` itself, in the run's clone, right after ``make signoff`` ended and alone on the machine:
+
+::
+
+   09:18  signoff run signoff/sdm_tile.toml -j 4 --release --out build/signoff/sdm_tile.release
+          PASS  record       16 of 16 items passed
+          SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   09:45  signoff run signoff/saimaa_sdm.toml -j 8 --release --out build/signoff/saimaa_sdm.release
+          figures: ... die_area_um2=91140 ... power_mw=177.17 ... setup_slack_ns=0.023956 hold_slack_ns=0.01214
+          PASS  record       17 of 17 items passed
+          SIGNOFF PASS saimaa_sdm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   10:14  make release exit 0 (56 minutes)
+
+``signoff lock`` passed in the run's clone afterwards (0 of 19 locked files missing or changed).
+
 Not done in this run: a glitch replay of the new tile.

@@ -21,8 +21,8 @@ that its smallest netlist needs and derives the die from it. `make signoff` at c
 emptied build folder, ended `SIGNOFF_ALL PASS` in 4 hours 36 minutes: both levels gave SIGNOFF PASS with
 `--record` (tile 27 checks, top 29), every own check passed on the final netlists (flat timing, scan shift,
 four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
-`make release` at the same commit was started alone on the machine right after it; its outcome is given
-below. The die is 561.654 x 162.270 um (91,140 um²), 17.7% below release 1.4's 110,734 um² and under the
+`make release` at the same commit, run alone on the machine right after it, gave SIGNOFF PASS on both levels
+(tile 28 checks, top 30) in 56 minutes, and `signoff lock` passed. The die is 561.654 x 162.270 um (91,140 um²), 17.7% below release 1.4's 110,734 um² and under the
 target of 99,660 um², with the tile at 108.486 x 72.416 um (7,856.1 um², was 9,603.8). At sign-off the tile
 holds +25.1 ps of setup and +7.0 ps of hold, and the top +24.0 and +12.1 ps. The top draws 177.17 mW at the
 workload (206.21 in release 1.4) with each tile at 17.288 mW (20.945). The figures in the table below are
@@ -47,9 +47,6 @@ What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
 - The clock-slew fix after the tree counts its misses again on a new estimate. Measured so on release 1.4's
   placed top, it left all 9 pins that it found over 45 ps (see Open).
 - The top's IR-drop sources follow the new die (`scripts/bumps.py --update`).
-
-`make release` (`signoff run --release` on both levels, one after the other): started at 09:18 UTC, running
-when this was written.
 
 CI (`bash .ci/run`, empty HOME) passed in 1478 s on a clean clone of c83f574, beside the top's routing of run
 signoff-10. The commits after c83f574 change only the README, the documents and the run records.
@@ -79,8 +76,8 @@ signoff-8) read about 8.7 mW a tile more with delays than without, 4.5 mW of it 
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
 | Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | run signoff-10 |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | run signoff-10 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `--release` pending | run signoff-10 (c83f574) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 37.5 ps on `clk` (at most 44.4) and 30.3 ps on `pclk` (at most 500); `--release` pending | run signoff-10 (c83f574) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `make release` SIGNOFF PASS, 28 checks | run signoff-10 (c83f574) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 37.5 ps on `clk` (at most 44.4) and 30.3 ps on `pclk` (at most 500); `make release` SIGNOFF PASS, 30 checks | run signoff-10 (c83f574) |
 | Tile setup and hold, SS and FF, 5% OCV | at least +5 ps | setup +25.1 ps (SS), hold +7.0 ps (FF) | run signoff-10 |
 | Top setup and hold, SS and FF, both modes | at least +5 ps | setup +24.0 ps (SS, `in_valid` to the enable of `ingress/next_slot_gate`), hold +12.1 ps (FF, `carrier[3].buffer/reach[7]` to `carrier[3].buffer/room` SI) | run signoff-10 |
 | Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +24.1 ps, hold +24.3 ps; FF func hold +7.0 ps; SS shift hold +24.3 ps; FF shift hold +7.0 ps; all met | `scripts/flat_timing.sh`, run signoff-10 |
@@ -104,12 +101,10 @@ cut.
 
 ## Open
 
-Open for release 1.5: `make release` at c83f574 (running, see Status).
-
 Closed in release 1.5: the area target (91,140 um² against at most 99,660), power not above release 1.4's
 (177.17 mW), at least +5 ps of setup and hold on both levels, SIGNOFF PASS with `--record` on both levels,
-every own check, IR drop, port skew, DRC, the cause of the DRT-1231 stops, and the ECO reading the port
-budgets as sign-off does. `signoff lock` is checked with the release run.
+SIGNOFF PASS from `make release` on both levels, every own check, IR drop, port skew, DRC, `signoff lock`, the
+cause of the DRT-1231 stops, and the ECO reading the port budgets as sign-off does.
 
 - Glitch power: sign-off's figure leaves it out. A delay-annotated replay of release 1.4's tile 0
   (`make glitch`, run signoff-8) read 8.7 mW a tile more with delays than without (28.8% of the delayed
