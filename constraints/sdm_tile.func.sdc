@@ -27,11 +27,12 @@ if {![info exists ::env(FLOW_TIMING_VIEW)]} {
 set_load 5 [all_outputs]
 
 # port budgets
-# Every port is registered at the pin on both sides, in the tile and in the spine one channel
-# away, so the 861.9 ps left after setup uncertainty is split evenly: 431 ps outside the tile
-# and 431 ps inside. Inside, a port buffer, a few um of wire and the flop's setup take about
-# 100 ps at SS. Outside, the spine flop's clock to output, one channel and the top's buffering
-# take about 150 ps. Hold is budgeted to the tile alone: data may change right at the mean
+# Every port is registered at the pin inside the tile. In the spine one channel away, the inputs
+# come from registers, and tile_out passes the column adder (sdm_column_sum) before its register.
+# The 861.9 ps left after setup uncertainty is split evenly: 431 ps outside the tile and 431 ps
+# inside. Inside, a port buffer, a few um of wire and the flop's setup take about 100 ps at SS.
+# Outside, the spine flop's clock to output, one channel and the top's buffering take about
+# 150 ps, and tile_out has the column adder besides. Hold is budgeted to the tile alone: data may change right at the mean
 # clock arrival.
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]

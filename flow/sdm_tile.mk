@@ -19,7 +19,11 @@ TILE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each stage runs again only when the content of its inputs, or an earlier stage's, has changed.
 TILE_STAGE_RUN = $(PYTHON) scripts/stage.py
-TILE_INPUTS = rtl designs/sdm_tile.json\#files,inc flow/common scripts/stage.py constraints/sdm_tile.func.sdc \
+# The tile's own RTL files and the headers that they include, so that a change to the top's RTL leaves
+# the tile's stages as they are.
+TILE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/sdm_tile.json'))['files']))") \
+  $(wildcard rtl/*.svh)
+TILE_INPUTS = $(TILE_RTL) designs/sdm_tile.json\#files,inc flow/common scripts/stage.py constraints/sdm_tile.func.sdc \
   constraints/sdm_tile.shift.sdc $(filter-out %/abstract.tcl,$(wildcard flow/sdm_tile/*))
 TILE_RESULTS = $(TILE_WORK)/results
 

@@ -4,9 +4,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
 # power recovery
-# Synthesis maps with x1 as the smallest size. Every logic cell now takes the smallest size of its
-# function, the sizes below x1 included, and the repairs that follow give drive back where slew,
-# capacitance or timing need it (runs/power-1.rst).
+# Synthesis maps with every size, the sizes below x1 included (config.mk). After the tree every
+# logic cell of TILE_RECOVERY_CELLS takes the smallest size of its function, and the repairs that
+# follow give drive back where slew, capacitance or timing need it (runs/power-1.rst).
 if {$::env(TILE_RECOVERY_CELLS) ne ""} {
   source $::env(FLOW_COMMON)/downsize.tcl
   utl::report "power recovery: [downsize_logic $::env(TILE_RECOVERY_CELLS)] logic cells downsized"
