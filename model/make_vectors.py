@@ -289,6 +289,25 @@ def candidate_segment(stimuli, labels, length):
     return Segment(stimuli[0], length, variants=stimuli[1:], labels=labels)
 
 
+def config_steps(config, previous):
+    """APB writes that change the programmable registers from `previous` to `config`, and the commit."""
+    steps = []
+    if config.enable != previous.enable:
+        steps.append(("write", ENABLE, config.enable))
+    for carrier in range(CARRIERS):
+        if config.freq[carrier] != previous.freq[carrier]:
+            steps.append(("write", freq_address(carrier), config.freq[carrier]))
+        if config.delay[carrier] != previous.delay[carrier]:
+            steps.append(("write", delay_address(carrier), config.delay[carrier]))
+    return steps + [("write", CONTROL, 1)]
+
+
+def restart_frames(words, config, length):
+    """Frames in whose slot the model restarts the numbering."""
+    resync = model.run_ingress(Stimulus(words, config, length))[6]
+    return [t // FRAME for t in range(1, length) if resync[t] > resync[t - 1]]
+
+
 # runs
 
 def case_workload():
@@ -482,6 +501,47 @@ def case_exchange():
     case.op("read", CONTROL, 1)
     case.op("poll", CONTROL, 1, 0, 60)
     case.end_segment(index)
+
+    # A commit that meets an exchange waits, and keeps the values of its own write. Commit X takes the running
+    # configuration again, commit A follows 0 to 16 pclk cycles later, and 0 to 2 cycles after A one register
+    # is written and never committed. The core must keep the running configuration throughout.
+    previous = current
+    running = Config(enable=0xFF, freq=random_words(43), delay=(2,) * CARRIERS)
+    uncommitted = (("write", ENABLE, 0x0F), ("write", freq_address(3), inverted(running.freq)[3]),
+                   ("write", delay_address(5), 9))
+    commit_clock = 160
+    length = commit_frames(commit_clock + int(24 * CLOCKS_PER_PCLK))[-1] * FRAME + model.EGRESS_OFFSET + 64
+    for gap in range(17):
+        stimulus = Stimulus(words((length + TAIL) // FRAME + 2, 4000 + 40 * gap), running, length)
+        index = case.add(Segment(stimulus, length))
+        case.restart(index, *config_steps(running, previous), offset=gap % 16)
+        previous = running
+        case.op("poll", CONTROL, 1, 0, 40)
+        case.op("wait_clock", commit_clock)
+        case.op("write", CONTROL, 1)
+        case.op("wait_pclk", gap)
+        case.op("write", CONTROL, 1)
+        case.op("wait_pclk", (gap // 3) % 3)
+        case.op(*uncommitted[gap % 3])
+        case.op("poll", CONTROL, 1, 0, 60)
+        case.end_segment(index)
+        restored = {ENABLE: running.enable, freq_address(3): running.freq[3], delay_address(5): running.delay[5]}
+        case.op("write", uncommitted[gap % 3][1], restored[uncommitted[gap % 3][1]])
+
+    # the same at start-up: a commit that meets the start-up exchange, then a write that is never committed
+    for wait in range(0, 9, 2):
+        stimulus = Stimulus(words((length + TAIL) // FRAME + 2, 5000 + 40 * wait), running, length)
+        index = case.add(Segment(stimulus, length))
+        case.op("core_reset", index)
+        case.op("release_core", CORE_RESET_CLOCKS, -1)
+        case.op("wait_pclk", wait)
+        case.op("write", CONTROL, 1)
+        case.op("wait_pclk", wait % 3)
+        case.op("write", ENABLE, 0x0F)
+        case.op("wait_start")
+        case.op("poll", CONTROL, 1, 0, 60)
+        case.end_segment(index)
+        case.op("write", ENABLE, running.enable)
     return case
 
 
@@ -684,6 +744,82 @@ def case_errors():
         case.op("poll", CONTROL, 1, 0, 40)
         case.counters(index, case.segments[index].settled(40 * FRAME))
         case.end_segment(index)
+
+    # After a restart the slots read from the frame in which the tag-0 word's rotation is complete. The source
+    # stops after 12 rotations in phases 1 to 8 and resumes with its tag-0 word in phase 14, the rest of that
+    # rotation in the next frame.
+    steady = tuple(range(1, CARRIERS + 1))
+    previous = flood_config
+    config = Config(enable=0x01, freq=workload_config().freq, delay=(0,) + (2,) * (CARRIERS - 1))
+    words = rotations(traffic, 12, first=4000, layout=lambda rotation: steady)
+    restart = restart_frames(words, config, 40 * FRAME)[0]
+    first_word = 0x4E200000
+    words.append(Word(0, first_word, restart * FRAME + 14))
+    words += [Word(c, traffic.sample(c, 4100), (restart + 1) * FRAME + c) for c in range(1, CARRIERS)]
+    length = (restart + 24) * FRAME + model.EGRESS_OFFSET + 64
+    for rotation in range((length + TAIL) // FRAME - restart):
+        words += [Word(c, traffic.sample(c, 4101 + rotation), (restart + 2 + rotation) * FRAME + steady[c])
+                  for c in range(CARRIERS)]
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    trace = case.segments[index].traces[0]
+    if trace.feeds[restart + 2][0] != model.split_word(first_word) or trace.resync[length - 1] != 1 \
+            or trace.underrun[(restart + 2) * FRAME + 8] != trace.underrun[length - 1]:
+        raise ValueError("the tag-0 word accepted in phase 14 must be sample 0, with no underrun after it")
+    case.restart(index, *config_steps(config, previous), offset=14)
+    previous = config
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.counters(index, case.segments[index].settled((restart + 3) * FRAME))
+    case.end_segment(index)
+
+    # The rotation is complete in phase 14 of the frame after its tag-0 word, which is accepted in phase 13,
+    # and later rotations run from phase 7 to 14.
+    config = replace(workload_config(), delay=(0,) * CARRIERS)
+    words = rotations(traffic, 10, first=5000)
+    restart = restart_frames(words, config, 40 * FRAME)[0]
+    length = (restart + 20) * FRAME + model.EGRESS_OFFSET + 64
+    first_rotation = (13,) + tuple(FRAME + c for c in range(1, CARRIERS - 1)) + (FRAME + 14,)
+    words += [Word(c, traffic.sample(c, 5100), restart * FRAME + first_rotation[c]) for c in range(CARRIERS)]
+    for rotation in range(1, (length + TAIL) // FRAME - restart + 2):
+        words += [Word(c, traffic.sample(c, 5100 + rotation), (restart + 1 + rotation) * FRAME + 7 + c)
+                  for c in range(CARRIERS)]
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    trace = case.segments[index].traces[0]
+    if trace.feeds[restart + 2] != [model.split_word(traffic.sample(c, 5100)) for c in range(CARRIERS)] \
+            or trace.resync[length - 1] != 1 or trace.underrun[(restart + 1) * FRAME + 8] != trace.underrun[length - 1]:
+        raise ValueError("a rotation complete in phase 14 must be read as sample 0 in the next slot")
+    case.restart(index, *config_steps(config, previous), offset=3)
+    previous = config
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.counters(index, case.segments[index].settled((restart + 2) * FRAME))
+    case.end_segment(index)
+
+    # a source at one rotation a frame, with back-to-back words, resumes after each pause in another phase,
+    # so that its rotation crosses the read slot from phase 8 on. Each pause restarts the numbering once.
+    resumed = (8, 9, 10, 11, 12, 13)
+    words = rotations(traffic, 8, first=6000, layout=lambda rotation: steady)
+    number = 6008
+    starts = []
+    for block, phase in enumerate(resumed):
+        last = words[-1].release
+        restart = [frame for frame in restart_frames(words, config, last + 12 * FRAME) if frame * FRAME > last][0]
+        starts.append(restart)
+        rotations_in_block = 10 if block < len(resumed) - 1 else 24 + TAIL // FRAME
+        for rotation in range(rotations_in_block):
+            words += [Word(c, traffic.sample(c, number), (restart + rotation) * FRAME + phase + c)
+                      for c in range(CARRIERS)]
+            number += 1
+    length = (starts[-1] + 16) * FRAME + model.EGRESS_OFFSET + 64
+    index = case.add(Segment(Stimulus(words, config, length), length))
+    trace = case.segments[index].traces[0]
+    for block, restart in enumerate(starts):
+        end = (starts[block + 1] - 4) * FRAME if block + 1 < len(starts) else length - 1
+        if trace.resync[end] != block + 1 or trace.underrun[(restart + 3) * FRAME] != trace.underrun[end - 6 * FRAME]:
+            raise ValueError(f"the source resumed in phase {resumed[block]} must come back after one restart")
+    case.restart(index, *config_steps(config, previous), offset=9)
+    case.op("poll", CONTROL, 1, 0, 40)
+    case.counters(index, case.segments[index].settled((starts[2] + 4) * FRAME))
+    case.counters(index, length - 1)
+    case.end_segment(index)
     return case
 
 

@@ -105,6 +105,7 @@ class Ingress:
         self.register = None
         self.stored = [0] * CARRIERS
         self.numbering = True
+        self.reading = True
         self.first_frame = 0
         self.expected = 0
         self.consecutive = 0
@@ -134,7 +135,7 @@ class Ingress:
         return self.room(frame, self.expected)
 
     def slot(self, frame):
-        if not self.numbering or frame <= self.first_frame:
+        if not self.reading or frame <= self.first_frame:
             self.feeds[frame] = [(0, 0)] * CARRIERS
             return
         index = frame - self.first_frame - 1
@@ -156,6 +157,7 @@ class Ingress:
         self.consecutive = self.consecutive + 1 if missing else 0
         if self.consecutive == RESYNC_SLOTS:
             self.numbering = False
+            self.reading = False
             self.memory = [[None] * DEPTH for _ in range(CARRIERS)]
             self.hold = [None] * CARRIERS
             self.stored = [0] * CARRIERS
@@ -191,17 +193,24 @@ class Ingress:
             if word.tag != 0:
                 return
             self.numbering = True
+            self.reading = t == 0
             self.first_frame = frame
             self.stored = [0] * CARRIERS
-        elif word.tag != self.expected and not self.room(frame, word.tag):
+            dropped = False
+        else:
+            dropped = not self.room(frame, word.tag)
+            if dropped and word.tag == self.expected:
+                raise AssertionError(f"clock {t}: word accepted for carrier {word.tag} without room")
+            # after a restart, F0 is the frame in which the rotation begun by the tag-0 word is complete
+            if word.tag == CARRIERS - 1 and not self.reading:
+                self.reading = True
+                self.first_frame = frame
+        self.expected = (word.tag + 1) % CARRIERS
+        if dropped:
             self.overrun = min(COUNTER_MAX, self.overrun + 1)
-            self.expected = (word.tag + 1) % CARRIERS
             return
-        elif word.tag == self.expected and not self.room(frame, word.tag):
-            raise AssertionError(f"clock {t}: word accepted for carrier {word.tag} without room")
         self.register = (word.tag, self.stored[word.tag], word.data)
         self.stored[word.tag] += 1
-        self.expected = (word.tag + 1) % CARRIERS
 
 
 def run_ingress(stimulus):

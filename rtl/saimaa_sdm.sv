@@ -208,6 +208,7 @@ module saimaa_sdm
   logic [31:0]             ingress_data;
   logic                    restart;
   logic                    slot_active;
+  logic                    realigned;
   logic [NUMBER_WIDTH-1:0] upcoming_slot;
   logic                    upcoming_slot_big;
 
@@ -237,6 +238,7 @@ module saimaa_sdm
     .frame_start      (frame_start),
     .restart          (restart),
     .slot_active      (slot_active),
+    .realigned        (realigned),
     .upcoming_slot    (upcoming_slot),
     .upcoming_slot_big(upcoming_slot_big),
     .overrun_event    (overrun_event),
@@ -267,6 +269,7 @@ module saimaa_sdm
       .after_slot       (after_slot),
       .take             (take[c]),
       .restart          (restart),
+      .realigned        (realigned),
       .upcoming_slot    (upcoming_slot),
       .upcoming_slot_big(upcoming_slot_big),
       .delay            (delay[c*DELAY_WIDTH +: DELAY_WIDTH]),

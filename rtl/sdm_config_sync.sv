@@ -91,6 +91,25 @@ module sdm_config_sync
 
   assign commit_waiting = pending | change | carrying;
 
+  // a commit that meets an exchange keeps the values of its own write until it is loaded
+  logic                            pending_clk;
+  logic [CARRIERS-1:0]             pending_enable;
+  logic [CARRIERS*32-1:0]          pending_frequency;
+  logic [CARRIERS*DELAY_WIDTH-1:0] pending_delay;
+
+  sdm_clock_gate pending_gate (
+    .clk        (pclk),
+    .enable     (commit & busy),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_enable <= program_enable;
+    pending_frequency <= program_frequency;
+    pending_delay <= program_delay;
+  end
+
   // an APB reset clears the copy only once the acknowledge is low, one clock after it
   // falls, so a core that still sees the acknowledge never captures a changing copy.
   logic                            copy_clk;
@@ -110,10 +129,14 @@ module sdm_config_sync
       copy_enable <= '0;
       copy_frequency <= '0;
       copy_delay <= '0;
-    end else if (load) begin
+    end else if (load && commit) begin
       copy_enable <= program_enable;
       copy_frequency <= program_frequency;
       copy_delay <= program_delay;
+    end else if (load) begin
+      copy_enable <= pending_enable;
+      copy_frequency <= pending_frequency;
+      copy_delay <= pending_delay;
     end
   end
 

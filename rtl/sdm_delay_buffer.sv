@@ -9,6 +9,7 @@ module sdm_delay_buffer
   input  logic                    after_slot,
   input  logic                    take,
   input  logic                    restart,
+  input  logic                    realigned,
   input  logic [NUMBER_WIDTH-1:0] upcoming_slot,
   input  logic                    upcoming_slot_big,
   input  logic [DELAY_WIDTH-1:0]  delay,
@@ -150,7 +151,8 @@ module sdm_delay_buffer
     end
   end
 
-  // sample number of the slot
+  // sample number of the slot. After a realignment in phase 14 reach still holds the old
+  // numbering, so the slot takes its number from the delay alone.
   logic                    slot_clk;
   logic [NUMBER_WIDTH-1:0] slot_number;
   logic                    slot_negative;
@@ -166,6 +168,9 @@ module sdm_delay_buffer
     if (rst) begin
       slot_number <= '0;
       slot_negative <= 1'b1;
+    end else if (realigned) begin
+      slot_number <= NUMBER_WIDTH'(0) - NUMBER_WIDTH'(delay);
+      slot_negative <= delay != '0;
     end else begin
       slot_number <= reach;
       slot_negative <= reach_negative;

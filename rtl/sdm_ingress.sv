@@ -21,6 +21,7 @@ module sdm_ingress
   output logic                    frame_start,
   output logic                    restart,
   output logic                    slot_active,
+  output logic                    realigned,
   output logic [NUMBER_WIDTH-1:0] upcoming_slot,
   output logic                    upcoming_slot_big,
   output logic                    overrun_event,
@@ -30,13 +31,18 @@ module sdm_ingress
 
   logic       accept;
   logic       numbering;
+  logic       reading;
   logic       starting;
+  logic       aligning;
   logic [2:0] expected;
   logic [2:0] expected_next;
 
   assign accept = in_valid & in_ready;
   assign starting = accept && in_tag == 3'd0 && !numbering;
   assign frame_start = starting && !running;
+
+  // after a restart the slots read from the frame in which the tag-0 word's rotation is complete
+  assign aligning = running ? accept && in_tag == 3'd7 && numbering && !reading : starting;
 
   // stored words: by room while numbering, else only the tag-0 word that starts it
   for (genvar c = 0; c < CARRIERS; c++) begin : carrier
@@ -86,10 +92,18 @@ module sdm_ingress
   end
 
   always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      reading <= 1'b0;
+    end else if (aligning) begin
+      reading <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       slot_active <= 1'b0;
     end else if (prepare) begin
-      slot_active <= numbering;
+      slot_active <= reading;
     end
   end
 
@@ -109,13 +123,13 @@ module sdm_ingress
 
   sdm_clock_gate next_slot_gate (
     .clk        (clk),
-    .enable     (starting | prepare | rst),
+    .enable     (starting | aligning | prepare | rst),
     .test_enable(scan_en),
     .gated_clk  (next_slot_clk)
   );
 
   always_ff @(posedge next_slot_clk) begin
-    if (rst || starting) begin
+    if (rst || starting || aligning) begin
       next_slot <= '0;
       next_slot_big <= 1'b0;
     end else begin
@@ -126,6 +140,15 @@ module sdm_ingress
 
   assign upcoming_slot = prepare ? next_slot + NUMBER_WIDTH'(1) : next_slot;
   assign upcoming_slot_big = next_slot_big || prepare && next_slot == NUMBER_WIDTH'(MAX_DELAY - 1);
+
+  // a realignment in phase 14 clears next_slot too late for the delay buffers' reach register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      realigned <= 1'b0;
+    end else begin
+      realigned <= aligning;
+    end
+  end
 
   // events for the status counters
   always_ff @(posedge clk) begin

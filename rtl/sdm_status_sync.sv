@@ -130,25 +130,35 @@ module sdm_status_sync
     end
   end
 
+  // A core reset leaves the snapshot as it is, so that it changes only in a clock that the handshake
+  // qualifies. The cleared counters cross with the first snapshot after the release.
   sdm_clock_gate held_gate (
     .clk        (clk),
-    .enable     (snapshot | rst),
+    .enable     (snapshot),
     .test_enable(scan_en),
     .gated_clk  (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (rst) begin
-      held <= '0;
-    end else begin
-      held <= {resync_total, overrun_total, underrun_total};
-    end
+    held <= {resync_total, overrun_total, underrun_total};
+  end
+
+  // snapshot check
+  logic [STATUS_WIDTH-1:0] held_previous;
+  logic                    snapshot_previous;
+
+  always_ff @(posedge clk) begin
+    held_previous <= held;
+    snapshot_previous <= snapshot;
+  end
+
+  always_ff @(posedge clk) begin
+    held_changes_at_snapshot: assert (snapshot_previous || held === held_previous);
   end
 
   // APB side
-  // A core reset clears the snapshot at any moment, so a captured value is published only
-  // if no core reset was seen from its capture until the acknowledge has fallen. Any core
-  // reset that could have torn it is seen by then.
+  // A captured value is published only if no core reset was seen from its capture until the
+  // acknowledge has fallen, because a snapshot taken after a reset's release may meet the capture.
   logic                    take;
   logic                    publish;
   logic                    staged;

@@ -101,7 +101,7 @@ reason = "each side sees the other's synchronized reset through a synchronizer o
 scheme = "qualified"
 from = ["status_crossing.held"]
 to = ["status_crossing.stage"]
-reason = "status counters held on the clk side; the pclk side captures them after it sees the synchronized request"
+reason = "status snapshot, which changes only in the clk cycle of a snapshot and is left as it is by a core reset; the pclk side captures it after it sees the synchronized acknowledge, and publishes no capture made while it sees a core reset"
 
 [[crossing]]
 scheme = "qualified"
