@@ -42,8 +42,9 @@ Findings on the first plan
      - serious
      - Four-phase level handshake started by the core, committed copy frozen until the request falls, each
        side abandons on the other side's reset.
-     - ``+test=resets``; ``+test=exchange``; ``+test=status_resets`` (a reset in each cycle of a status
-       transfer, no torn counter read)
+     - ``+test=resets``; ``+test=exchange`` (commits that meet an exchange, with uncommitted writes after
+       them); ``+test=status_resets`` (a reset in each cycle of a status transfer, no torn counter read); the
+       assertion that the status snapshot changes only at a snapshot, in every run
    * - 5
      - A word accepted just before the read slot is written in the slot, a read and a write on one
        single-port SRAM.
@@ -109,8 +110,10 @@ Findings on the second review
        the next core reset.
      - serious
      - After underruns in 4 consecutive slots the numbering restarts at the next tag-0 word, without
-       stopping the egress.
-     - ``+test=errors`` (source pause)
+       stopping the egress. The slots read from the frame in which that word's rotation is complete, so a
+       source at one rotation a frame comes back after one restart whatever the phase of its rotation.
+     - ``+test=errors`` (source pause; resumes with the tag-0 word in phase 14, with the rotation complete
+       in phase 14, and with back-to-back rotations begun in phases 8 to 13)
    * - 14
      - A core reset in mid-rotation numbers carriers of two different samples as sample 0, so some carriers
        leave one sample early for good.

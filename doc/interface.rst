@@ -117,12 +117,13 @@ Top-level ports
      - scan chain outputs, tied low in the RTL
 
 A transfer on the ingress port happens in every clock in which ``in_valid`` and ``in_ready`` are both high.
-The source must hold ``in_tag`` and ``in_data`` stable while ``in_valid`` is high and ``in_ready`` is low.
+The source must hold ``in_tag`` and ``in_data`` stable while ``in_valid`` is high and ``in_ready`` is low,
+and keep ``in_valid`` high until the word is accepted.
 
 Ingress behaviour
 -----------------
 
-``in_ready`` is high in a clock only when all of these hold:
+``in_ready`` is high in a clock exactly when all of these hold:
 
 - the core is out of reset and its start-up configuration exchange has completed (``in_ready`` falls as soon as
   ``rst_n`` falls, without waiting for a clock edge);
@@ -187,12 +188,13 @@ change no register.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``COMMIT``: write 1 to commit; reads 1 while a commit waits for the core
+     - bit 0 ``COMMIT``: write 1 to commit. Reads 1 from a commit until the exchange that takes it has ended,
+       also across a core reset
    * - 0x00C
      - ``ENABLE``
      - RW
      - 0x00
-     - bit c enables carrier c
+     - bit c enables carrier c. Bits 31:8 read 0 and ignore writes
    * - 0x010 + 4c
      - ``FREQ0`` to ``FREQ7``
      - RW
@@ -207,7 +209,7 @@ change no register.
      - ``UNDERRUN_COUNT``
      - RO
      - 0
-     - bits 15:0, saturating
+     - bits 15:0, saturating. The underruns of a slot are added at once
    * - 0x054
      - ``OVERRUN_COUNT``
      - RO
@@ -221,11 +223,13 @@ change no register.
 
 ``ENABLE``, ``FREQ`` and ``DELAY`` are programmable registers. Writing them does not change what the core
 uses. Writing 1 to ``CONTROL.COMMIT`` copies all of them into the committed copy at once and flags the
-change to the core, which takes the whole committed copy in one exchange. Writing 0 has no effect.
+change to the core, which takes the whole committed copy in one exchange. Writing 0 has no effect. With both
+sides out of reset, the core uses a commit from a frame that starts at most 28 ``pclk`` cycles after the write.
 
-The counters count in the core and are cleared by a core reset. The APB side holds the last value that has
-crossed from the core, which lags the core by at most 20 ``pclk`` cycles, and clears its copy on an APB
-reset.
+The counters count in the core and are cleared by a core reset. The APB side holds a copy, which lags the
+core by at most 20 ``pclk`` cycles and is cleared by an APB reset. During a core reset the copy keeps the
+values from before the reset, and it shows the cleared counters within 20 ``pclk`` cycles of the release of
+``rst_n``.
 
 .. list-table:: Requests that meet on the configuration
    :header-rows: 1
@@ -235,10 +239,10 @@ reset.
    * - write to a programmable register during an exchange
      - allowed, changes only the programmable register
    * - commit during an exchange
-     - held as pending (``CONTROL`` reads 1); loaded into the committed copy when the exchange has ended, and
-       taken by the core in a new exchange
+     - held as pending (``CONTROL`` reads 1) with the programmable values of its write; these are loaded into
+       the committed copy when the exchange has ended, and taken by the core in a new exchange
    * - second commit before the core has taken the first
-     - the later programmable values are committed, and the core takes them in one exchange
+     - the values of the later commit's write are committed, and the core takes them in one exchange
    * - APB reset during the start-up exchange
      - the exchange is abandoned; the core repeats it once the APB side is out of reset, with the default
        values, and ``in_ready`` rises after it
@@ -289,7 +293,8 @@ Tile ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's spine register
+     - synchronous reset, active low, from the top's spine register. ``tile_out`` is zero after the second
+       ``clk`` edge at which ``rst_n`` is low
    * - ``feed_valid``
      - in
      - 1
@@ -298,7 +303,7 @@ Tile ports
      - in
      - 1
      - a configuration word is on ``feed_data``: the frequency word one clock after the sample, the control word
-       (bit 0 enable) one clock later
+       (bit 0 enable, bits 31:1 ignored) one clock later
    * - ``feed_data``
      - in
      - 32

@@ -37,6 +37,9 @@ Clocks and modes
 The two clocks are asynchronous. Timing is signed off at the SS corner (0.63 V, 100 C) with 5% OCV
 derates, and hold also at FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 
+``pclk`` may stop and start again at any time. ``clk`` may start after the resets are released, and once it
+has started it runs whenever ``rst_n`` is high.
+
 There are two modes. In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
 and both clocks run at 100 MHz. Each mode has its own SDC for each level in ``constraints/``.
 
@@ -58,8 +61,10 @@ source's own tag-0 word, a source with a fixed schedule sees the same frame phas
 Sample numbering
 ~~~~~~~~~~~~~~~~
 
-Samples are addressed by number. From F0 on, the n-th stored word of carrier c is its sample n-1, so the
-tag-0 word that starts the timer is sample 0 of carrier 0. Sample k is written at SRAM address k mod 256.
+Samples are addressed by number. From the tag-0 word that starts the numbering on, the n-th stored word of
+carrier c is its sample n-1, so that word is sample 0 of carrier 0. At start-up it is the word that starts
+the timer, and F0 is its frame (see Resynchronization for a restart). Sample k is written at SRAM address
+k mod 256.
 In the read slot of frame F0 + 1 + j (j = 0, 1, 2, ...) each carrier c reads its sample
 k = j - D(c), where D(c) is that carrier's programmed delay (0 to 256) at the slot. Carriers with equal
 delays therefore leave aligned by sample number, whatever their arrival order.
@@ -96,9 +101,12 @@ Resynchronization
 
 A source that pauses falls behind the read slots for good, because it resumes at the same rate as the
 reads. When at least one carrier underruns in each of 4 consecutive read slots, the ingress restarts its
-numbering at the end of the fourth slot: it discards accepted words until the next tag-0 word, which becomes sample 0 of every carrier,
-and F0 becomes the frame in which that word is accepted. The frame timer, the tiles, the modulator and the
-egress keep running, and the slots between the restart and the new F0 + 1 feed zero and count no underrun. A
+numbering at the end of the fourth slot. It discards accepted words until the next tag-0 word, which becomes
+sample 0 of every carrier, and stores the words after it by room. F0 becomes the frame in which the rotation
+begun by that word is complete, which is the frame in which the first word with tag 7 after it is accepted.
+A source at one rotation a frame therefore comes back after one restart, whatever the phase of its rotation
+against the frame timer. The frame timer, the tiles, the modulator and the egress keep running, and the
+slots between the restart and the new F0 + 1 feed zero and count no underrun. A
 word waiting in a hold register is dropped. Until the new tag-0 word, ``in_ready`` ignores the room of the
 carriers. Each restart is counted (``RESYNC_COUNT``).
 
@@ -119,8 +127,9 @@ its control word (bit 0 is the carrier enable), both with ``feed_config`` high. 
 strobes are low.
 
 Feeding starts with the slot of F0 + 1. Before it no ``feed_valid`` is sent, and the tiles output zero. The
-configuration words are sent in every frame from F0 on, so the first sample already uses the start-up
-configuration. While the numbering is restarting, ``feed_valid`` is still sent in every frame, with zero data.
+configuration words are sent in every frame from the first F0 until a core reset, restarts of the numbering
+included, so the first sample already uses the start-up configuration. While the numbering is restarting,
+``feed_valid`` is still sent in every frame, with zero data.
 
 The tile tells the two configuration words apart by their order: the first of two consecutive
 ``feed_config`` clocks carries the frequency word and the second the control word. Its frequency and enable
@@ -369,8 +378,9 @@ SRAM holds no state that a reset clears. The tile's feed capture registers, ``sd
 ``tile_out`` register are on the ungated clock.
 
 Minimum reset lengths: ``rst_n`` low for at least 64 ``clk`` cycles (56.9 ns), which covers the
-synchronizer, the tile's reset pipeline and three ``pclk`` periods, so the APB side always sees a core
-reset. ``presetn`` low for at least 4 ``pclk`` cycles (40 ns), which the core side sees in the same way.
+synchronizer, the tile's reset pipeline and three ``pclk`` periods, so the APB side sees every core reset
+through which ``pclk`` runs. ``presetn`` low for at least 4 ``pclk`` cycles (40 ns), which the core side
+sees in the same way.
 
 A core reset alone returns the datapath, the delay buffers and the modulator to their start state, holds
 ``in_ready`` and ``out_valid`` low and drives the idle pattern on ``out_bits``. These three outputs take their
@@ -403,8 +413,9 @@ reset, so a start-up exchange abandoned by an APB reset is repeated. ``in_ready`
 clear.
 
 Each side abandons an exchange when it sees the other side's synchronized reset. A commit written while an
-exchange is in flight is held as pending, and is loaded into the committed copy when the exchange has ended;
-the core then takes it in a new exchange. The committed copy is never changed between the acknowledge and
+exchange is in flight is held as pending together with the programmable values of its write, which are
+loaded into the committed copy when the exchange has ended. The core then takes them in a new exchange, and a
+write after the commit reaches the core only with a later commit. The committed copy is never changed between the acknowledge and
 the fall of the request.
 
 Once the frame timer runs, the core captures a configuration only in phase 14, so a configuration always takes
@@ -413,7 +424,9 @@ decides the room and the hold register for words accepted from frame G + 1, is u
 frame G + 2, and is sent in the configuration words from frame G + 1, which the tiles apply from the sample fed
 in frame G + 2. The time from a commit to its use is not fixed to the clock, because it crosses between the
 two clocks. Status counters cross back to the APB side as held data behind their own
-handshake, which the APB side repeats continuously.
+handshake, which the APB side repeats continuously. The core's snapshot register changes only in the clock
+that takes a snapshot, and a core reset leaves it as it is, so the APB side never captures it while it
+changes. A capture is published only if no core reset was seen from the capture until the acknowledge fell.
 
 Scan and test
 -------------
@@ -477,8 +490,10 @@ quarter of the flip-flops by height, a band of about 17.5 um, and runs through i
 25 of them across the core. The tree builder clusters sinks by its buffers' load, with no fixed diameter,
 so its clusters follow the outline.
 
-Every tile port is registered at the pin on both sides, so the budget left after the 27 ps uncertainty
-(861.9 ps) is split evenly: 431 ps outside and 431 ps inside the tile, counted from the mean clock arrival.
+Every tile port is registered at the pin inside the tile. In the spine the inputs come from registers, and
+``tile_out`` passes the column adder (``sdm_column_sum``) before its register. The budget left after the
+27 ps uncertainty (861.9 ps) is split evenly: 431 ps outside and 431 ps inside the tile, counted from the
+mean clock arrival.
 The tile's timing views give each input's setup and hold as scalars taken with an ideal edge, so each input
 but the clock carries a slew limit of 100 ps, which the top's repair holds. The placer does not keep the
 feeders' output registers beside their tile: in run signoff-2 those of ``carrier[6]`` sat by the SRAM bank,

@@ -117,7 +117,10 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
      - A core reset of minimum length 0 to 19 ``pclk`` cycles after a commit in mid-traffic, each followed by a
        segment that must run on the committed copy. A commit during the start-up exchange (``CONTROL`` reads 1,
        and the core takes it at start-up or in a second exchange). A second commit while the first is being
-       taken.
+       taken. A commit of the running configuration followed 0 to 16 ``pclk`` cycles later by a second commit,
+       and 0 to 2 cycles after that by a write to ``ENABLE``, ``FREQ3`` or ``DELAY5`` that is never committed,
+       in 17 segments. The same write after a commit 0 to 8 cycles after a core release, during the start-up
+       exchange. The core must keep the running configuration in all of them.
    * - ``apb_resets``
      - An APB reset of minimum length 0 to 13 ``pclk`` cycles after a commit in mid-traffic (the core keeps the
        old configuration or takes the new one, and never the defaults). An APB reset 0, 3, 6, 9, 12 and 15
@@ -147,7 +150,12 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        each. Then, for every carrier in its own segment after a core reset, a flood of 300 words of that
        carrier, which breaks the rotation, fills its buffer and overruns, followed by underruns and a restart.
        The counters are read exactly after each flood, so their values change between reads and are cleared
-       by each core reset. The generator fails if a flood does not overrun.
+       by each core reset. The generator fails if a flood does not overrun. Then three restarts after a
+       pause. In the first the tag-0 word is accepted in phase 14 and the rest of its rotation in the next
+       frame, with delays of 0 on carrier 0 and 2 on the others. In the second the rotation is complete in
+       phase 14. In the third a source at one rotation a frame, with back-to-back words, pauses six times and
+       resumes each time with its tag-0 word in another phase from 8 to 13. The generator fails unless each
+       pause restarts the numbering exactly once and the underruns stop after it.
    * - ``fullscale``
      - All carriers at full-scale complex input (0x7FFF8000 and its negative, alternating) on one NCO
        frequency that passes 45 degrees, so that the carrier sum clips. The generator fails if the sum never
