@@ -27,8 +27,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/rc.tcl
 export CORNER = WC
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
-# the RTL's assertions are simulation checks and would keep their own registers in the netlist
-export SYNTH_SLANG_ARGS = --ignore-assertions
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
