@@ -88,6 +88,7 @@ export TILE_CLOCK_LATENCY_TABLE ?= $(if $(wildcard $(TILE_LATENCY_FILE)),$(strip
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(SAIMAA_SDM_HOOKS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SAIMAA_SDM_HOOKS)/pre_global_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(SAIMAA_SDM_HOOKS)/final_pre.tcl
