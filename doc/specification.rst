@@ -561,7 +561,9 @@ which join no group) to the mean position of the cells they connect to, and keep
 block property for the floorplan check. Kept to the end, the region let the detailed placer pack the whole
 modulator into its corners (run top-2, sixth attempt). The south SRAM row is mirrored (MY) and the north row turned half way (R180), so that every SRAM pin
 faces east and every SRAM clock pin faces the logic between the rows. North tiles are R0 and south tiles MX, either side of a spine of under 10 um. A 3.24 um strip of rows
-above the north tiles holds the buffers of the north scan ports. With the tile at 108.486 x 72.416 um the die
+above the north tiles holds the buffers of the north scan ports. The links from these buffers to the tiles'
+pins at the spine cross the north tile row on M7, where no buffer can be placed, so the repair after global
+routing leaves their nets as they are. With the tile at 108.486 x 72.416 um the die
 is 561.654 x 162.270 um (91,140 um²).
 
 Pins: ``in_*``, ``rst_n``, ``clk``, ``apb_*``, ``pclk`` and ``presetn`` on the west edge, ``out_*`` on the east
@@ -710,8 +712,8 @@ error.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fa1fb35, the last change to ``rtl/``. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit fa1fb35. A later RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
 
 Coefficient table
 -----------------
