@@ -42,6 +42,31 @@ balance_taps eco_pass$pass_number
 count_port_budgets
 balance_ports eco_pass$pass_number 15
 
+# tile chain scan links
+# The links keep the buffers that they have (pre_global_route.tcl), so repair leaves them. A link that
+# reaches a tile's scan pin with more slew than ECO_SCAN_PIN_SLEW gets a buffer at the pin, in the spine.
+# Its driver is no help there: run signoff-11's BUFx24 reached carrier[6].tile/scan_in[1] with 129.4 ps,
+# against the pin's limit of 100 ps, since the wire over the tile row sets the slew.
+set scan_pins 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sdm_tile" *] -filter "direction == input"] {
+  if {![string match *scan_in* [get_full_name $pin]]} continue
+  if {[get_property $pin slew_max] <= $::env(ECO_SCAN_PIN_SLEW)} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set tile [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set inward [expr {$y - [$tile yMin] < [$tile yMax] - $y ? -1.5 : 1.5}]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $inward}]] \
+    -buffer_name eco_pass${pass_number}_scan_pin$scan_pins
+  $net setDoNotTouch 1
+  [$iterm getNet] setDoNotTouch 1
+  incr scan_pins
+}
+utl::report "eco: $scan_pins tile scan pins buffered"
+
 # data paths, with the budgets counted again from the mean that the clock steps left
 count_port_budgets
 repair_design -slew_margin 20 -cap_margin 10
