@@ -74,7 +74,7 @@ TOP_ECO_FILES = $(wildcard flow/saimaa_sdm/eco*)
 top-eco:
 	$(TOP_STAGE_RUN) top-eco --inputs $(TOP_INPUTS) $(TOP_ECO_FILES) --after top-route \
 	  --outputs $(TOP_RESULTS)/5_route.odb -- env \
-	  ORFS_RUN="$(TOP_ORFS) ECO_CLOCK_SLEW=55 ECO_SCAN_PIN_SLEW=90 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12" ECO_LOG_DIR=$(TOP_WORK)/logs \
+	  ORFS_RUN="$(TOP_ORFS) ECO_CLOCK_SLEW=55 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12" ECO_LOG_DIR=$(TOP_WORK)/logs \
 	  $(PYTHON) flow/saimaa_sdm/eco_driver.py $(TOP_RESULTS) $(ECO_PASSES) $(ECO_SETUP_GOAL) $(ECO_HOLD_GOAL)
 
 top-final:

@@ -43,19 +43,29 @@ count_port_budgets
 balance_ports eco_pass$pass_number 15
 
 # tile chain scan links
-# The links keep the buffers that they have (pre_global_route.tcl), so repair leaves them. A link that
-# reaches a tile's scan pin with more slew than ECO_SCAN_PIN_SLEW gets a buffer at the pin, in the spine.
-# Its driver is no help there: run signoff-11's BUFx24 reached carrier[6].tile/scan_in[1] with 129.4 ps,
-# against the pin's limit of 100 ps, since the wire over the tile row sets the slew.
+# The links keep the buffers that they have (pre_global_route.tcl), so repair leaves them. A link whose
+# driver lies across the tile row, more than 10 um from the tile's scan pin, gets a buffer at the pin, in
+# the spine, since the wire over the row sets the slew there and the driver's size does not. In run
+# signoff-11 a BUFx24 reached carrier[6].tile/scan_in[1] with 129.4 ps against the pin's 100 ps, and a
+# threshold of 90 ps in each pass left carrier[6].tile/scan_in[0] at 103.4 ps after the last pass.
 set scan_pins 0
+set dbu [$block getDbUnitsPerMicron]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sdm_tile" *] -filter "direction == input"] {
   if {![string match *scan_in* [get_full_name $pin]]} continue
-  if {[get_property $pin slew_max] <= $::env(ECO_SCAN_PIN_SLEW)} continue
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  set tile [[$iterm getInst] getBBox]
   lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
+  set driver_y ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [$other getAvgXY] found driver_x driver_y
+    }
+  }
+  foreach port [$net getBTerms] {
+    set driver_y [[$port getBBox] yMin]
+  }
+  if {$driver_y eq "" || abs($driver_y - $y) <= 10 * $dbu} continue
+  set tile [[$iterm getInst] getBBox]
   set inward [expr {$y - [$tile yMin] < [$tile yMax] - $y ? -1.5 : 1.5}]
   $net setDoNotTouch 0
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [list $pin] \
