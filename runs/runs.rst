@@ -294,6 +294,29 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - 38,594 final
      - 5,155 (own cells)
+   * - signoff-11
+     - ``sdm_tile``
+     - 128
+     - GDS at 2975d27 (tile inputs as at 56d2383); sign-off at 56d2383: SIGNOFF PASS, 17.288 mW
+     - +25.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 40,191 placed
+     - 4,214
+   * - signoff-11
+     - ``saimaa_sdm``
+     - 128
+     - GDS at 56d2383 after three ECO passes; sign-off stopped after 16 checks, ``electrical`` failed (one tile
+       scan pin at 103.4 ps against 100 ps)
+     - +15.1
+     - 0
+     - +12.1
+     - 0
+     - not run
+     - not counted
+     - not counted
    * - area-1, tile A
      - ``sdm_tile``
      - 128
@@ -374,6 +397,7 @@ Records
    signoff-9
    area-1
    signoff-10
+   signoff-11
    workload
    sine-depth
    mutants

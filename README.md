@@ -16,63 +16,70 @@ the spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.5 is commit c83f574, from run signoff-10 (`runs/signoff-10.rst`). It takes the tile to the outline
-that its smallest netlist needs and derives the die from it. `make signoff` at c83f574, in a new clone with an
-emptied build folder, ended `SIGNOFF_ALL PASS` in 4 hours 36 minutes: both levels gave SIGNOFF PASS with
-`--record` (tile 27 checks, top 29), every own check passed on the final netlists (flat timing, scan shift,
-four-state, loop paths, SLVT share, floorplan), the views were built, and `signoff/pending` is empty.
-`make release` at the same commit, run alone on the machine right after it, gave SIGNOFF PASS on both levels
-(tile 28 checks, top 30) in 56 minutes, and `signoff lock` passed. The die is 561.654 x 162.270 um (91,140 um²), 17.7% below release 1.4's 110,734 um² and under the
-target of 99,660 um², with the tile at 108.486 x 72.416 um (7,856.1 um², was 9,603.8). At sign-off the tile
-holds +25.1 ps of setup and +7.0 ps of hold, and the top +24.0 and +12.1 ps. The top draws 177.17 mW at the
-workload (206.21 in release 1.4) with each tile at 17.288 mW (20.945). The figures in the table below are
-those of run signoff-10 unless a row names another run; `runs/signoff.csv` holds them.
+Release 1.5 (commit c83f574, run signoff-10, `runs/signoff-10.rst`) is the latest signed-off release: `make
+signoff` ended `SIGNOFF_ALL PASS`, `make release` gave SIGNOFF PASS on both levels, and `signoff lock`
+passed. A simulation at its ports then found four faults in the top's own logic, which the RTL on main
+mends, each with a test in the bench that fails on release 1.5's RTL (run signoff-11, `runs/signoff-11.rst`):
 
-What changed for release 1.5, with the trials in run area-1 (`runs/area-1.rst`):
+- A restart's tag-0 word accepted in phase 14 was lost, and its slot counted an underrun for every carrier.
+- After a restart, a source at one rotation a frame whose rotation crossed the read slot never recovered.
+  F0 after a restart is now the frame in which the rotation begun by the tag-0 word is complete
+  (specification, Resynchronization).
+- A commit held as pending took programmable values written after it. It now keeps the values of its own
+  write (interface, Registers).
+- A core reset cleared the status snapshot at any moment, so the APB side could publish a torn value. The
+  snapshot now changes only in the clock of a snapshot, and an assertion in `sdm_status_sync` checks that
+  in every bench run.
 
-- The tile's synthesis maps with every cell size, the sizes below x1 included, and to LVT cells only; the
-  repairs swap SLVT in where a path needs it (0.8% SLVT in the routed tile). The synthesized cells took
-  3,987 um² (4,942 in release 1.4), and the outline at 56% is 108.486 x 72.416 um (7,856.1 um², was
-  9,603.8).
-- The modulator's region is 34.56 um wide and about 136 um tall (was 51.84 by 91), and the die is
-  561.654 x 162.270 um (91,140 um², 17.7% below release 1.4's 110,734 um² and 8.6% below the target of
-  99,660 um²). The specification (Physical plan, Top) gives how the width and the height are made up.
-- The top's scan chains take their share of each region, so that no scan link runs over a tile row.
-- The ECO counts the port budgets from the register that sign-off picks at each corner. On release 1.4's
-  final database its extraction then read sign-off's +12.0 ps of setup and +11.0 ps of hold on every
-  endpoint, where it had read +16.3 and +11.9. Its setup goal is now sign-off's 5 ps.
-- The ECO unroutes the nets whose own wire runs along one of their pins across a gcell line, the cause of
-  the DRT-1231 stops (specification, Physical plan). The trial's first pass unrouted 683 such nets and
-  routed with no stop and no violation.
-- The clock-slew fix after the tree counts its misses again on a new estimate. Measured so on release 1.4's
-  placed top, it left all 9 pins that it found over 45 ps (see Open).
-- The top's IR-drop sources follow the new die (`scripts/bumps.py --update`).
+Release 1.6, which carries these mends, is not signed off. In run signoff-11 the tile, whose RTL and
+constraints are unchanged, was built again and signed off at 56d2383 with every figure of release 1.5
+(SIGNOFF PASS, 27 checks). The top was built at 56d2383 through three ECO passes and read +15.1 ps of setup
+and +12.1 ps of hold at sign-off, but its sign-off failed `electrical` on one item: the link from a tile
+chain's port reached `carrier[6].tile/scan_in[0]` with 103.4 ps of slew at SS, against the pin's 100 ps.
+The sign-off was stopped there, so its other figures (power, IR drop, DRC, bench, gatesim, mutants and the
+rest), the own checks, the views and `make release` have no result for 56d2383. Commit 155b820 buffers every
+such link at the tile's pin in the ECO's first pass; it was tested on the routed database only, and a
+`make signoff` at 155b820 was started at the end of run signoff-11 and has no result in this record.
 
-CI (`bash .ci/run`, empty HOME) passed in 1478 s on a clean clone of c83f574, beside the top's routing of run
-signoff-10. The commits after c83f574 change only the README, the documents and the run records.
+What else changed on main since release 1.5:
+
+- The tile's stages take only the tile's own RTL files as inputs, so a change to the top's RTL leaves the
+  tile's layout as it is. The tile's flow at 2975d27 matched release 1.5 to the last digit.
+- The links between the tile chains' ports on the north edge and the tiles' scan pins cross the north tile
+  row, where no buffer can be placed, and now keep their buffers through the repair after global routing,
+  which had split one over a tile (DPL-0036).
+- The documents say where a reader from the ports had to guess, and were corrected where they were wrong.
+
+CI (`bash .ci/run`, empty HOME) passed on clean clones of 581e679 (986 s) and 56d2383 (964 s). Commit
+155b820 changes only the ECO stage, which CI does not run.
 
 To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`. In run signoff-10 on this machine (15 cores, 48 GB)
 `make signoff` took 4 hours 36 minutes: the tile's flow 64 minutes (beside a trial of the top), the top's
 flow 148 (71 to its routed database, 74 for the ECO's two passes), the top's sign-off 32 minutes at -j 8, the
-own checks 18 and the views 13, with the tile's sign-off (39 minutes at -j 4) beside the top's flow.
+own checks 18 and the views 13, with the tile's sign-off (39 minutes at -j 4) beside the top's flow. No ECO
+script or patch belongs to one layout: the ECO stage runs on each build.
 
 Release 1.4 (0e14b55) was signed off on both levels at 206.2 mW for the top, with +12.0 ps of setup and
 +11.0 ps of hold at the top and +29.4 and +6.1 ps in the tile (`runs/signoff-9.rst`). It stays rebuildable
 the same way from 0e14b55; `make signoff` took 4 hours 29 minutes in run signoff-9. Earlier
 releases: 1.3 (e59a6aa, signed off, 243.3 mW), 1.2 (86c194b, signed off, top setup +3.7 ps), 1.1 (b733cb1,
 signed off by `signoff run --release`, but the project's flat timing missed setup by 3.1 ps) and 1.0
-(1f79323, not signed off). The RTL was frozen at commit fa1fb35; the one RTL change since, the SRAM clock
-gate of release 1.4, has the power breakdown as its reason (specification, Power).
+(1f79323, not signed off). The RTL was frozen at commit fa1fb35. The RTL changes since are the SRAM clock
+gate of release 1.4, whose reason is the power breakdown (specification, Power), and the four mends above
+(5229a8a, with 84b0ee1 for the assertion), whose reasons are their failing tests.
 
 Sign-off's power takes its activity from a simulation without cell delays, so it holds no glitch power.
 A delay-annotated replay of release 1.4's tile 0 over 1,024 clocks of the workload (`make glitch`, run
 signoff-8) read about 8.7 mW a tile more with delays than without, 4.5 mW of it in the mixer's multipliers.
 
+The table gives release 1.5's figures (run signoff-10) unless a row names another run; `runs/signoff.csv`
+holds the figures that sign-off recorded last.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Egress throughput | 4 bits every clock | 4.000 bits per clock, 12,800 clocks, 51,200 bits compared, 0 mismatches | bench run `workload` (`runs/workload.rst`), run signoff-3 |
-| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-10 |
+| Egress throughput | 4 bits every clock | 4.000 bits per clock, 12,800 clocks, 51,200 bits compared, 0 mismatches | bench run `workload` (`runs/workload.rst`), run signoff-3; 4.000 again at 56d2383 (the tile's sign-off, run signoff-11) |
+| Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, run signoff-10; 59 again at 56d2383 (run signoff-11) |
 | Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, run signoff-3 |
 | Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | run signoff-10 |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | run signoff-10 |
@@ -100,6 +107,15 @@ sizes, within the 1.5 times the locked ceilings that sign-off's size check allow
 cut.
 
 ## Open
+
+- Release 1.6 is not signed off. At 56d2383 the top's sign-off failed `electrical` on
+  `carrier[6].tile/scan_in[0]` (103.4 ps against 100 ps at SS) and was stopped; the top's power, IR drop,
+  DRC, bench, gatesim, mutants and coverage at sign-off, the own checks, the views and `make release` have
+  no result for the new RTL. The ECO step of 155b820 has not been run through the ECO stage.
+- The new realignment term compares `in_tag` with 7 in the enable of `ingress/next_slot_gate`, and that
+  path is the top's worst at +15.1 ps at 56d2383, against +24.0 ps in release 1.5.
+- The top's power at the workload was not measured on the new RTL. The tile's is 17.288 mW, as in release
+  1.5.
 
 Closed in release 1.5: the area target (91,140 um² against at most 99,660), power not above release 1.4's
 (177.17 mW), at least +5 ps of setup and hold on both levels, SIGNOFF PASS with `--record` on both levels,
