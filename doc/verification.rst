@@ -383,7 +383,10 @@ zero-delay simulation it never shows a torn or out-of-order value; it only shows
 of the 91 core resets of ``status_resets`` while the reset is still held. The interface bounds the lag at 20
 ``pclk`` cycles and sets no lower bound, so no test at the ports can tell the two apart. The run does catch a
 torn capture: a copy of the crossing whose take loads only the underrun field fails it, with
-``UNDERRUN_COUNT`` read at its old value after a counter had read its new one.
+``UNDERRUN_COUNT`` read at its old value after a counter had read its new one. These observations were made
+when a core reset still cleared the snapshot. Since the snapshot keeps its value through a core reset, the
+same mutant still survives (run signoff-11), and its behaviour in ``status_resets`` has not been measured
+again.
 
 The mutant check of ``sdm_tile`` leaves three survivors, all in ``rtl/sdm_tile_control.sv``. Each changes
 ``tile_out`` only for a feed that the top never sends, so no test at the ports can see it. The check cannot
