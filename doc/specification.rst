@@ -37,8 +37,8 @@ Clocks and modes
 The two clocks are asynchronous. Timing is signed off at the SS corner (0.63 V, 100 C) with 5% OCV
 derates, and hold also at FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 
-``pclk`` may stop and start again at any time. ``clk`` may start after the resets are released, and once it
-has started it runs whenever ``rst_n`` is high.
+``pclk`` may stop and start again at any time. ``clk`` may start after the resets are released, and runs
+whenever ``rst_n`` is high.
 
 There are two modes. In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
 and both clocks run at 100 MHz. Each mode has its own SDC for each level in ``constraints/``.
