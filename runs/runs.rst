@@ -317,6 +317,17 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - not run
      - not counted
      - not counted
+   * - signoff-11
+     - ``saimaa_sdm``
+     - 128
+     - GDS at 155b820 after two ECO passes; sign-off: SIGNOFF PASS, 177.29 mW
+     - +14.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - not counted
+     - 5,350 (own cells)
    * - area-1, tile A
      - ``sdm_tile``
      - 128

@@ -85,7 +85,8 @@ equal run signoff-10's to the last digit. The top was started six times:
        sign-off failed one item of ``electrical`` (below); stopped in the top's sign-off to start the next
        ECO
    * - 155b820
-     - running at the time of this record: ``make signoff`` with the stages up to routing kept
+     - ``make signoff`` with the stages up to routing kept: the ECO met its goal in two passes
+       (+14.8/+11.3 ps, no slew miss), and the top's sign-off gave SIGNOFF PASS (below)
 
 At 581e679 the tile chain scan links (185 nets on 64 links) are marked do-not-touch before global routing,
 so that no repair splits a link over a tile row. On the same ``4_cts.odb`` every repair buffer was then
@@ -110,8 +111,15 @@ buffer, and that pass's extraction read -3.0 ps on the path from ``in_tag[0]`` t
 left no setup or hold miss, but after its routes ``carrier[6].tile/scan_in[0]`` read 103.4 ps, and no pass
 was left to see it. Every link's slew at its pin thus depends on the route over the
 tile row, so 155b820 buffers every tile scan pin whose driver lies across the row, in the first pass. On
-the routed database of 56d2383 that step places 8 buffers, all in the spine. It has not yet been run
-through the ECO stage.
+the same routed database it placed 8 buffers, all in the spine, and the ECO at 155b820 read:
+
+::
+
+   pass1   5_4_eco_pass1.odb      setup     5.8 hold     3.4 slew 0 capacitance 0 clock_pins 0
+   pass2   5_4_eco_pass2.odb      setup    14.8 hold    11.3 slew 0 capacitance 0 clock_pins 0
+   result pass2 (5_4_eco_pass2.odb) as 5_route.odb
+
+The top's flow took 71 minutes from the kept routed database through the ECO and GDS.
 
 Sign-off
 --------
@@ -140,6 +148,25 @@ other checks (DRC, LVS, routing, IR drop, power, bench, gatesim, mutants, covera
 ended and give no figure for this commit. Nor were the own checks, the views or ``make release`` run on it.
 The worst setup path is the same clock-gate enable as in release 1.5, now from ``in_tag[0]``: the
 realignment term of the new rule compares ``in_tag`` with 7 in that enable.
+
+The top's sign-off at 155b820, with ``--record``:
+
+::
+
+   SIGNOFF PASS saimaa_sdm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=30545 die_area_um2=91140 cell_area_um2=5349.8 wire_length_um=2.8554e+05
+            power_mw=177.29 setup_slack_ns=0.014819 hold_slack_ns=0.011324
+   setup/func/SS   +14.8 ps, in_tag[0] to ingress/next_slot_gate/latch
+   hold/func/FF    +11.3 ps, in_tag[1] to carrier[6].buffer/write_pending
+   port_skew SS    clk 37.0 ps (at most 44.4), pclk 47.7 ps (at most 500)
+   IR drop         VDD 1.01%, VSS 1.21% (at most 2%)
+   bench 16 of 16, gatesim 24 of 24, mutants (survivor status_crossing.take inverted), coverage, DRC on
+   194 of 969 windows, LVS (metal traced), routing: all passed
+
+The top draws 177.29 mW at the workload, against 177.17 mW in release 1.5; its own cells take 5,349.8 um²
+(5,155.5 in release 1.5), where the pending configuration adds 336 registers; the split of the
+difference by unit was not taken. The bench
+gives 4 bits per clock and a latency of 59 clocks, as before.
 
 Checks on the RTL
 -----------------

@@ -31,15 +31,15 @@ mends, each with a test in the bench that fails on release 1.5's RTL (run signof
   snapshot now changes only in the clock of a snapshot, and an assertion in `sdm_status_sync` checks that
   in every bench run.
 
-Release 1.6, which carries these mends, is not signed off. In run signoff-11 the tile, whose RTL and
-constraints are unchanged, was built again and signed off at 56d2383 with every figure of release 1.5
-(SIGNOFF PASS, 27 checks). The top was built at 56d2383 through three ECO passes and read +15.1 ps of setup
-and +12.1 ps of hold at sign-off, but its sign-off failed `electrical` on one item: the link from a tile
-chain's port reached `carrier[6].tile/scan_in[0]` with 103.4 ps of slew at SS, against the pin's 100 ps.
-The sign-off was stopped there, so its other figures (power, IR drop, DRC, bench, gatesim, mutants and the
-rest), the own checks, the views and `make release` have no result for 56d2383. Commit 155b820 buffers every
-such link at the tile's pin in the ECO's first pass; it was tested on the routed database only, and a
-`make signoff` at 155b820 was started at the end of run signoff-11 and has no result in this record.
+Release 1.6, which carries these mends, is at commit 155b820 and is signed off on both levels, but not
+released: `make release` and the end of `make signoff` had not run when this record was written. In run
+signoff-11 the tile, whose RTL and constraints are unchanged, was built again and gave SIGNOFF PASS (27
+checks) with every figure of release 1.5. At 155b820 the top gave SIGNOFF PASS with `--record` (29 checks):
++14.8 ps of setup (`in_tag[0]` to the enable of `ingress/next_slot_gate`), +11.3 ps of hold, 177.29 mW at
+the workload (177.17 in release 1.5), IR drop 1.01% on VDD and 1.21% on VSS, port skew 37.0 ps on `clk`. The
+die is still 561.654 x 162.270 um (91,140 um²). Before that, at 56d2383, the top's sign-off had failed
+`electrical` on one tile scan pin (103.4 ps against 100 ps); 155b820 buffers every tile chain link whose
+driver lies across the tile row at the tile's pin, in the ECO's first pass.
 
 What else changed on main since release 1.5:
 
@@ -51,7 +51,8 @@ What else changed on main since release 1.5:
 - The documents say where a reader from the ports had to guess, and were corrected where they were wrong.
 
 CI (`bash .ci/run`, empty HOME) passed on clean clones of 581e679 (986 s) and 56d2383 (964 s). Commit
-155b820 changes only the ECO stage, which CI does not run.
+155b820 changes only the ECO stage, which CI does not run. The commits after 155b820 change only the
+documents and the run records.
 
 To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`. In run signoff-10 on this machine (15 cores, 48 GB)
@@ -74,7 +75,7 @@ A delay-annotated replay of release 1.4's tile 0 over 1,024 clocks of the worklo
 signoff-8) read about 8.7 mW a tile more with delays than without, 4.5 mW of it in the mixer's multipliers.
 
 The table gives release 1.5's figures (run signoff-10) unless a row names another run; `runs/signoff.csv`
-holds the figures that sign-off recorded last.
+holds those of run signoff-11 (tile at 56d2383, top at 155b820).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -108,14 +109,10 @@ cut.
 
 ## Open
 
-- Release 1.6 is not signed off. At 56d2383 the top's sign-off failed `electrical` on
-  `carrier[6].tile/scan_in[0]` (103.4 ps against 100 ps at SS) and was stopped; the top's power, IR drop,
-  DRC, bench, gatesim, mutants and coverage at sign-off, the own checks, the views and `make release` have
-  no result for the new RTL. The ECO step of 155b820 has not been run through the ECO stage.
+- Release 1.6 (155b820) is signed off on both levels with `--record`, but `make release` was not run on it,
+  and the own checks and views of its `make signoff` had not ended when this record was written.
 - The new realignment term compares `in_tag` with 7 in the enable of `ingress/next_slot_gate`, and that
-  path is the top's worst at +15.1 ps at 56d2383, against +24.0 ps in release 1.5.
-- The top's power at the workload was not measured on the new RTL. The tile's is 17.288 mW, as in release
-  1.5.
+  path is the top's worst at +14.8 ps, against +24.0 ps in release 1.5.
 
 Closed in release 1.5: the area target (91,140 um² against at most 99,660), power not above release 1.4's
 (177.17 mW), at least +5 ps of setup and hold on both levels, SIGNOFF PASS with `--record` on both levels,
