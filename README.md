@@ -16,8 +16,8 @@ the spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.5 (commit c83f574, run signoff-10, `runs/signoff-10.rst`) is the latest signed-off release: `make
-signoff` ended `SIGNOFF_ALL PASS`, `make release` gave SIGNOFF PASS on both levels, and `signoff lock`
+Release 1.5 (commit c83f574, run signoff-10, `runs/signoff-10.rst`) is the latest release that has passed
+`make release`: `make signoff` ended `SIGNOFF_ALL PASS`, `make release` gave SIGNOFF PASS on both levels, and `signoff lock`
 passed. A simulation at its ports then found four faults in the top's own logic, which the RTL on main
 mends, each with a test in the bench that fails on release 1.5's RTL (run signoff-11, `runs/signoff-11.rst`):
 
@@ -54,7 +54,9 @@ CI (`bash .ci/run`, empty HOME) passed on clean clones of 581e679 (986 s) and 56
 155b820 changes only the ECO stage, which CI does not run. The commits after 155b820 change only the
 documents and the run records.
 
-To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
+To rebuild release 1.6, run `git checkout 155b820` and the same commands; in run signoff-11 its `make
+signoff` kept the tile's stages from 2975d27 and the top's up to routing from 56d2383, whose inputs are the
+same. To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`. In run signoff-10 on this machine (15 cores, 48 GB)
 `make signoff` took 4 hours 36 minutes: the tile's flow 64 minutes (beside a trial of the top), the top's
 flow 148 (71 to its routed database, 74 for the ECO's two passes), the top's sign-off 32 minutes at -j 8, the
