@@ -55,7 +55,7 @@ CI (`bash .ci/run`, empty HOME) passed on clean clones of 581e679 (986 s) and 56
 documents and the run records.
 
 To rebuild release 1.6, run `git checkout 155b820` and the same commands; in run signoff-11 its `make
-signoff` kept the tile's stages from 2975d27 and the top's up to routing from 56d2383, whose inputs are the
+signoff` kept the tile's stages from 2975d27 and the top's up to routing from 581e679, whose inputs are the
 same. To rebuild release 1.5, run `git checkout c83f574`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`. In run signoff-10 on this machine (15 cores, 48 GB)
 `make signoff` took 4 hours 36 minutes: the tile's flow 64 minutes (beside a trial of the top), the top's
