@@ -168,6 +168,18 @@ The top draws 177.29 mW at the workload, against 177.17 mW in release 1.5; its o
 difference by unit was not taken. The bench
 gives 4 bits per clock and a latency of 59 clocks, as before.
 
+Own checks at 155b820 (``build/logs/own_checks.log``), all PASS:
+
+::
+
+   four-state      599 clocks without an unknown control output
+   scan shift      tile 655/656/656/656; top chains and the 32 tile chains shifted
+   flat timing     SS func setup +20.4 ps, hold +16.2 ps; FF func hold +7.0 ps; SS and FF shift hold +16.2
+                   and +7.0 ps
+   loop paths      worst +31.0 ps of 385 endpoints, none violating (+35.1 ps in release 1.5)
+   SLVT share      tile 309 of 40,191 cells (0.8%), top 7,948 of 39,701 (20.0%)
+   floorplan       tile all passed, top 90 passed, 0 failed
+
 Checks on the RTL
 -----------------
 
