@@ -188,3 +188,7 @@ passed 16 of 16 items, ``make mutants`` passed both bars with the survivor of re
 (``status_crossing.take`` inverted), and ``make coverage`` passed on both levels. ``make check-model`` and
 ``make fourstate`` passed (599 clocks, no unknown control output). CI (``bash .ci/run``, empty HOME) passed
 on clean clones of 581e679 in 986 s and of 56d2383 in 964 s, beside the top's flow.
+
+``make release``'s tile run at 155b820 (``signoff run signoff/sdm_tile.toml -j 4 --release``, 01:42 to
+02:09, beside the own checks and views) gave SIGNOFF PASS, 28 checks. The top's release run started at 02:10
+and had not ended when this record was written.

@@ -112,8 +112,9 @@ cut.
 ## Open
 
 - Release 1.6 (155b820) is signed off on both levels with `--record`, and every own check of its `make
-  signoff` passed (flat SS setup +20.4 ps, FF hold +7.0 ps, loop paths +31.0 ps). Its views and `make
-  release` had not ended when this record was written, so 1.6 is not released.
+  signoff` passed (flat SS setup +20.4 ps, FF hold +7.0 ps, loop paths +31.0 ps). `make release`'s tile
+  run gave SIGNOFF PASS (28 checks); its top run and the views had not ended when this record was written,
+  so 1.6 is not released.
 - The new realignment term compares `in_tag` with 7 in the enable of `ingress/next_slot_gate`, and that
   path is the top's worst at +14.8 ps, against +24.0 ps in release 1.5.
 
