@@ -32,7 +32,8 @@ mends, each with a test in the bench that fails on release 1.5's RTL (run signof
   in every bench run.
 
 Release 1.6, which carries these mends, is at commit 155b820 and is signed off on both levels, but not
-released: its views and `make release` had not ended when this record was written; every own check passed. In run
+released: its `make signoff` ended `SIGNOFF_ALL PASS`, but the top's `make release` run had not ended when
+this record was written. In run
 signoff-11 the tile, whose RTL and constraints are unchanged, was built again and gave SIGNOFF PASS (27
 checks) with every figure of release 1.5. At 155b820 the top gave SIGNOFF PASS with `--record` (29 checks):
 +14.8 ps of setup (`in_tag[0]` to the enable of `ingress/next_slot_gate`), +11.3 ps of hold, 177.29 mW at
@@ -111,10 +112,9 @@ cut.
 
 ## Open
 
-- Release 1.6 (155b820) is signed off on both levels with `--record`, and every own check of its `make
-  signoff` passed (flat SS setup +20.4 ps, FF hold +7.0 ps, loop paths +31.0 ps). `make release`'s tile
-  run gave SIGNOFF PASS (28 checks); its top run and the views had not ended when this record was written,
-  so 1.6 is not released.
+- Release 1.6 (155b820): `make signoff` ended `SIGNOFF_ALL PASS` (both levels with `--record`, every own
+  check, the views). `make release`'s tile run gave SIGNOFF PASS (28 checks); its top run had not ended
+  when this record was written, so 1.6 is not released and `signoff lock` was not run on it.
 - The new realignment term compares `in_tag` with 7 in the enable of `ingress/next_slot_gate`, and that
   path is the top's worst at +14.8 ps, against +24.0 ps in release 1.5.
 
