@@ -190,7 +190,7 @@ passed 16 of 16 items, ``make mutants`` passed both bars with the survivor of re
 on clean clones of 581e679 in 986 s and of 56d2383 in 964 s, beside the top's flow.
 
 ``make release``'s tile run at 155b820 (``signoff run signoff/sdm_tile.toml -j 4 --release``, 01:42 to
-02:09, beside the own checks and views) gave SIGNOFF PASS, 28 checks. The top's release run started at 02:10
-and had not ended when this record was written.
+02:09, beside the own checks and views) gave SIGNOFF PASS, 28 checks. The top's release run (``-j 8 --release``,
+02:10 to 02:37) gave SIGNOFF PASS, 30 checks.
 The views of ``make signoff`` at 155b820 were built (11 minutes, exit 0), and ``make signoff`` ended
 ``SIGNOFF_ALL PASS``.

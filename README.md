@@ -32,8 +32,8 @@ mends, each with a test in the bench that fails on release 1.5's RTL (run signof
   in every bench run.
 
 Release 1.6, which carries these mends, is at commit 155b820 and is signed off on both levels, but not
-released: its `make signoff` ended `SIGNOFF_ALL PASS`, but the top's `make release` run had not ended when
-this record was written. In run
+released: its `make signoff` ended `SIGNOFF_ALL PASS`, and `make release` gave SIGNOFF PASS on both levels
+(tile 28 checks, top 30). In run
 signoff-11 the tile, whose RTL and constraints are unchanged, was built again and gave SIGNOFF PASS (27
 checks) with every figure of release 1.5. At 155b820 the top gave SIGNOFF PASS with `--record` (29 checks):
 +14.8 ps of setup (`in_tag[0]` to the enable of `ingress/next_slot_gate`), +11.3 ps of hold, 177.29 mW at
@@ -113,8 +113,8 @@ cut.
 ## Open
 
 - Release 1.6 (155b820): `make signoff` ended `SIGNOFF_ALL PASS` (both levels with `--record`, every own
-  check, the views). `make release`'s tile run gave SIGNOFF PASS (28 checks); its top run had not ended
-  when this record was written, so 1.6 is not released and `signoff lock` was not run on it.
+  check, the views). `make release` at the same commit gave SIGNOFF PASS on both levels (tile 28 checks,
+  top 30), run beside the end of `make signoff` rather than alone.
 - The new realignment term compares `in_tag` with 7 in the enable of `ingress/next_slot_gate`, and that
   path is the top's worst at +14.8 ps, against +24.0 ps in release 1.5.
 
