@@ -16,8 +16,7 @@ the spine, and the modulator at the east end.
 
 ## Status
 
-Release 1.5 (commit c83f574, run signoff-10, `runs/signoff-10.rst`) is the latest release that has passed
-`make release`: `make signoff` ended `SIGNOFF_ALL PASS`, `make release` gave SIGNOFF PASS on both levels, and `signoff lock`
+Release 1.5 (commit c83f574, run signoff-10, `runs/signoff-10.rst`) was the release before it: `make signoff` ended `SIGNOFF_ALL PASS`, `make release` gave SIGNOFF PASS on both levels, and `signoff lock`
 passed. A simulation at its ports then found four faults in the top's own logic, which the RTL on main
 mends, each with a test in the bench that fails on release 1.5's RTL (run signoff-11, `runs/signoff-11.rst`):
 
@@ -31,9 +30,8 @@ mends, each with a test in the bench that fails on release 1.5's RTL (run signof
   snapshot now changes only in the clock of a snapshot, and an assertion in `sdm_status_sync` checks that
   in every bench run.
 
-Release 1.6, which carries these mends, is at commit 155b820 and is signed off on both levels, but not
-released: its `make signoff` ended `SIGNOFF_ALL PASS`, and `make release` gave SIGNOFF PASS on both levels
-(tile 28 checks, top 30). In run
+Release 1.6, which carries these mends, is commit 155b820: its `make signoff` ended `SIGNOFF_ALL PASS`, and `make release` gave SIGNOFF PASS on both levels
+(tile 28 checks, top 30), and `signoff lock` passed. In run
 signoff-11 the tile, whose RTL and constraints are unchanged, was built again and gave SIGNOFF PASS (27
 checks) with every figure of release 1.5. At 155b820 the top gave SIGNOFF PASS with `--record` (29 checks):
 +14.8 ps of setup (`in_tag[0]` to the enable of `ingress/next_slot_gate`), +11.3 ps of hold, 177.29 mW at
