@@ -36,6 +36,16 @@ COUNTER_LAG = int(math.ceil((COUNTER_LAG_PCLK + 1) * CLOCKS_PER_PCLK))
 # clocks simulated beyond a segment's checked length, for counter reads
 TAIL = 700
 
+# clk edges of the scan shift in the status_resets run, at the shift period of 10 ns
+SHIFT_EDGES = 40
+
+# The errors run's commits in phase 14 of F0 after a restart: the clock of the CONTROL write against F0's
+# phase 0, and the release offset of the segment's core reset in sixteenths of a pclk cycle. With these the
+# capture falls in F0 for leads of -60 to -48 (delays 1 to 0) and -60 to -54 (0 to 1), found by a sweep of
+# the lead in steps of 6 clocks.
+COMMIT_LEAD = (-54, -57)
+COMMIT_OFFSET = (5, 11)
+
 ID_VALUE = 0x53444D01
 ID, CONTROL, ENABLE = 0x000, 0x004, 0x00C
 UNDERRUN_COUNT, OVERRUN_COUNT, RESYNC_COUNT = 0x050, 0x054, 0x058
@@ -816,10 +826,51 @@ def case_errors():
         if trace.resync[end] != block + 1 or trace.underrun[(restart + 3) * FRAME] != trace.underrun[end - 6 * FRAME]:
             raise ValueError(f"the source resumed in phase {resumed[block]} must come back after one restart")
     case.restart(index, *config_steps(config, previous), offset=9)
+    previous = config
     case.op("poll", CONTROL, 1, 0, 40)
     case.counters(index, case.segments[index].settled((starts[2] + 4) * FRAME))
     case.counters(index, length - 1)
     case.end_segment(index)
+
+    # A commit captured in phase 14 of the frame in which a restart's first rotation is complete, F0. The slot
+    # of F0 + 1 reads with the delay from before the capture and the slot of F0 + 2 with the new one. The source
+    # sends tags 0 to 7 in phases 7 to 14, pauses until the numbering restarts in frame R, and resumes in frame
+    # R + 8. The delays go from 1 to 0, then from 0 to 1, and half the frequencies change with them, so that
+    # each capture frame gives its own stream. The commit is written about four pclk cycles before phase 14 of
+    # F0, which the run's clock offsets place in phase 14 of F0 itself. The stream of that capture is the only
+    # candidate, so a capture in another frame fails the segment instead of passing it untested.
+    late = tuple(7 + c for c in range(CARRIERS))
+    for trial, (old_delay, new_delay) in enumerate(((1, 0), (0, 1))):
+        before = Config(enable=0xFF, freq=random_words(89 + trial), delay=(old_delay,) * CARRIERS)
+        after = Config(enable=0xFF, freq=tuple(word ^ (0x00F00000 if c % 2 == 0 else 0) for c, word in
+                                               enumerate(before.freq)), delay=(new_delay,) * CARRIERS)
+        first = 8000 + 1000 * trial
+        words = rotations(traffic, 20, first=first, layout=lambda rotation: late)
+        resume = restart_frames(words, before, 60 * FRAME)[0] + 8
+        length = (resume + 16) * FRAME + model.EGRESS_OFFSET + 64
+        for rotation in range((length + TAIL) // FRAME - resume + 2):
+            words += [Word(c, traffic.sample(c, first + 100 + rotation), (resume + rotation) * FRAME + late[c])
+                      for c in range(CARRIERS)]
+        commit_clock = resume * FRAME + COMMIT_LEAD[trial]
+        stimuli, labels = candidates(Stimulus(words, before, length), [(after, [resume + 2])], keep=False)
+        index = case.add(candidate_segment(stimuli, labels, length))
+        captured = case.segments[index].traces[0]
+        resumed = [model.split_word(traffic.sample(c, first + 100)) for c in range(CARRIERS)]
+        second = [model.split_word(traffic.sample(c, first + 101)) for c in range(CARRIERS)]
+        expected = ([(0, 0)] * CARRIERS, second) if old_delay else (resumed, resumed)
+        if (captured.feeds[resume + 1], captured.feeds[resume + 2]) != expected \
+                or captured.resync[length - 1] != 1 or captured.underrun[(resume + 1) * FRAME + 8] != \
+                captured.underrun[length - 1]:
+            raise ValueError("the first slot after the restart must read with the delay from before the capture")
+        case.restart(index, *config_steps(before, previous), offset=COMMIT_OFFSET[trial])
+        case.op("poll", CONTROL, 1, 0, 40)
+        for step in config_steps(after, before)[:-1]:
+            case.op(*step)
+        case.op("wait_clock", commit_clock)
+        case.op("write", CONTROL, 1)
+        case.op("poll", CONTROL, 1, 0, 60)
+        case.end_segment(index)
+        previous = after
     return case
 
 
@@ -1025,6 +1076,23 @@ def case_status_resets():
         for clocks in (0, clocks_per_cycle // 2):
             case.op("status_apb", apb_point + cycle, clocks, packed)
     read_counts(values)
+
+    # Scan shift while the counters change: a partial rotation whose slots underrun, checked for three frames,
+    # then shift, both resets, and a segment whose counters must read as after any other start
+    shift_length = 3 * FRAME
+    words = [Word(carrier, traffic.sample(carrier, 900 + carrier), carrier) for carrier in range(3)]
+    index = case.add(Segment(Stimulus(words, config, shift_length), shift_length))
+    underruns = case.segments[index].traces[0].underrun
+    if underruns[shift_length - 1] == underruns[shift_length + 2 * FRAME]:
+        raise ValueError("the counters must still change when the shift begins")
+    case.restart(index)
+    case.end_segment(index)
+    case.op("shift", SHIFT_EDGES)
+    case.op("both_reset", -1)
+    index, packed, values = counts(trial + 1)
+    case.start(index, config, offset=0)
+    read_counts(values)
+    case.end_segment(index)
     return case
 
 
