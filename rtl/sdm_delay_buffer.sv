@@ -47,17 +47,24 @@ module sdm_delay_buffer
   end
 
   // sample number that the next slot reads, from the delay of the clock before. The
-  // register keeps the subtraction off the room decision.
+  // register keeps the subtraction off the room decision. first_slot is the number of the first
+  // slot after a realignment, from the same delay.
   logic [NUMBER_WIDTH-1:0] reach;
   logic                    reach_negative;
+  logic [NUMBER_WIDTH-1:0] first_slot;
+  logic                    first_slot_negative;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reach <= '0;
       reach_negative <= 1'b1;
+      first_slot <= '0;
+      first_slot_negative <= 1'b1;
     end else begin
       reach <= upcoming_slot - NUMBER_WIDTH'(delay);
       reach_negative <= !upcoming_slot_big && upcoming_slot[DELAY_WIDTH-1:0] < delay;
+      first_slot <= NUMBER_WIDTH'(0) - NUMBER_WIDTH'(delay);
+      first_slot_negative <= delay != '0;
     end
   end
 
@@ -152,7 +159,8 @@ module sdm_delay_buffer
   end
 
   // sample number of the slot. After a realignment in phase 14 reach still holds the old
-  // numbering, so the slot takes its number from the delay alone.
+  // numbering, so the slot takes its number from first_slot, which holds the delay that reach
+  // was computed with.
   logic                    slot_clk;
   logic [NUMBER_WIDTH-1:0] slot_number;
   logic                    slot_negative;
@@ -169,8 +177,8 @@ module sdm_delay_buffer
       slot_number <= '0;
       slot_negative <= 1'b1;
     end else if (realigned) begin
-      slot_number <= NUMBER_WIDTH'(0) - NUMBER_WIDTH'(delay);
-      slot_negative <= delay != '0;
+      slot_number <= first_slot;
+      slot_negative <= first_slot_negative;
     end else begin
       slot_number <= reach;
       slot_negative <= reach_negative;

@@ -143,19 +143,22 @@ module sdm_status_sync
     held <= {resync_total, overrun_total, underrun_total};
   end
 
-  // snapshot check, from the second clock edge on, because the registers start at any value
+  // snapshot check in functional mode, from the second clock edge on, because the registers
+  // start at any value. In scan shift test_enable opens held_gate at every edge.
   logic [STATUS_WIDTH-1:0] held_previous;
   logic                    snapshot_previous;
+  logic                    shift_previous;
   logic                    checking = 1'b0;
 
   always_ff @(posedge clk) begin
     held_previous <= held;
     snapshot_previous <= snapshot;
+    shift_previous <= scan_en;
     checking <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    held_changes_at_snapshot: assert (!checking || snapshot_previous || held === held_previous);
+    held_changes_at_snapshot: assert (!checking || snapshot_previous || shift_previous || held === held_previous);
   end
 
   // APB side
