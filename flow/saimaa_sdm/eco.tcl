@@ -77,6 +77,44 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sdm_tile" *] -
 }
 utl::report "eco: $scan_pins tile scan pins buffered"
 
+# The same from the other end: a scan input port whose input buffer lies across the tile row, more than
+# 10 um from the port, gets a buffer beside the port, in the rows under the north edge that hold the scan
+# ports' buffers, since the port's wire over the row sets the slew at the input buffer. In run signoff-12
+# the input buffer of scan_in[5], 139 um from its port, read 391.5 ps against its 320 ps limit after the
+# ECO's second pass.
+set scan_ports 0
+set core_top [[$block getCoreArea] yMax]
+foreach port [get_ports scan_in*] {
+  set bterm [sta::sta_to_db_port $port]
+  set net [$bterm getNet]
+  set port_net [get_nets -quiet [$net getName]]
+  if {[llength $port_net] != 1} {
+    error "eco: no single net for port [get_full_name $port]"
+  }
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [$box yMin]
+  set far {}
+  foreach pin [get_pins -of_objects $port_net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {abs($port_y - $y) > 10 * $dbu} {
+      lappend far $pin
+    }
+  }
+  if {$far eq ""} continue
+  set y [expr {min($port_y, $core_top) - 1.5 * $dbu}]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port_net -load_pins $far \
+    -location [list [expr {double($port_x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_pass${pass_number}_scan_port$scan_ports
+  $net setDoNotTouch 1
+  foreach pin $far {
+    [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+  }
+  incr scan_ports
+}
+utl::report "eco: $scan_ports scan input ports buffered"
+
 # data paths, with the budgets counted again from the mean that the clock steps left
 count_port_budgets
 repair_design -slew_margin 20 -cap_margin 10
