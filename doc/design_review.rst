@@ -44,7 +44,8 @@ Findings on the first plan
        side abandons on the other side's reset.
      - ``+test=resets``; ``+test=exchange`` (commits that meet an exchange, with uncommitted writes after
        them); ``+test=status_resets`` (a reset in each cycle of a status transfer, no torn counter read); the
-       assertion that the status snapshot changes only at a snapshot, in every run
+       assertion that the status snapshot changes only at a snapshot, in functional mode in every run, and
+       not in the scan shift that ends ``status_resets``
    * - 5
      - A word accepted just before the read slot is written in the slot, a read and a write on one
        single-port SRAM.
@@ -113,7 +114,8 @@ Findings on the second review
        stopping the egress. The slots read from the frame in which that word's rotation is complete, so a
        source at one rotation a frame comes back after one restart whatever the phase of its rotation.
      - ``+test=errors`` (source pause; resumes with the tag-0 word in phase 14, with the rotation complete
-       in phase 14, and with back-to-back rotations begun in phases 8 to 13)
+       in phase 14, and with back-to-back rotations begun in phases 8 to 13; a rotation complete in phase 14
+       with a delay change captured in that same phase, in both directions)
    * - 14
      - A core reset in mid-rotation numbers carriers of two different samples as sample 0, so some carriers
        leave one sample early for good.

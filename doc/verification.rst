@@ -131,7 +131,12 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        every ``clk`` edge of seven ``pclk`` cycles, from the request to the acknowledge's return. Then 14 APB
        resets of 40 ns, early and late in each of the seven cycles. All three counters are read throughout.
        Every read must give the counter's value from before the reset or the value after it, never an old
-       value once a new one has been read, and the new value within 20 ``pclk`` of the release.
+       value once a new one has been read, and the new value within 20 ``pclk`` of the release. Last, a
+       partial rotation whose slots underrun, and while the underrun count still rises, scan shift:
+       ``scan_en`` and ``test_mode`` at 1 and ``clk`` at 10 ns for 40 edges with random ``scan_in``. Both
+       resets follow, then a segment whose counters must read as after any other start. The assertion
+       ``held_changes_at_snapshot`` in ``sdm_status_sync`` is judged in functional mode only, and this step
+       fails if it is judged in shift.
    * - ``carriers``
      - One carrier enabled alone while all eight are fed, then carrier 5 disabled and enabled again in
        mid-traffic. The restarted tile must start from its reset state with the phase at 0.
@@ -155,7 +160,12 @@ read only where the model's value holds from 21 ``pclk`` cycles before the read 
        frame, with delays of 0 on carrier 0 and 2 on the others. In the second the rotation is complete in
        phase 14. In the third a source at one rotation a frame, with back-to-back words, pauses six times and
        resumes each time with its tag-0 word in another phase from 8 to 13. The generator fails unless each
-       pause restarts the numbering exactly once and the underruns stop after it.
+       pause restarts the numbering exactly once and the underruns stop after it. Last, two restarts whose
+       first rotation is complete in phase 14 of F0, with a commit that the core captures in that same phase
+       14: every delay goes from 1 to 0 in the first and from 0 to 1 in the second, and half the frequency
+       words change with it. The slot of F0 + 1 must read with the delay from before the capture and the slot
+       of F0 + 2 with the new one. The only candidate is a capture in F0, so a capture in another frame fails
+       the segment.
    * - ``fullscale``
      - All carriers at full-scale complex input (0x7FFF8000 and its negative, alternating) on one NCO
        frequency that passes 45 degrees, so that the carrier sum clips. The generator fails if the sum never
@@ -216,6 +226,9 @@ sixteenths of a ``pclk`` cycle after a ``pclk`` edge, which puts one release at 
 ``pclk`` period. The runs that do so are ``latency``, ``resets``, ``carriers``, ``delays``, ``errors`` and
 ``fullscale``. Each run prints how many releases it checked exactly.
 
+Scan shift leaves the state undefined, so from the start of a ``shift`` step until the next core reset the
+testbench judges neither the egress, ``out_valid`` nor ``apb_prdata``.
+
 A segment that does not reach its length, a missing tag-0 acceptance within 80 ``pclk`` cycles, an APB access
 that does not complete within 16 cycles, a poll that runs out of tries and the watchdog (100 us) all fail the
 run.
@@ -274,6 +287,9 @@ stream values, which are hexadecimal.
      - read until the masked value equals ``VALUE``
    * - ``measure FROM TO``, ``figure_throughput``, ``figure_latency``
      - throughput window and the printed figures
+   * - ``shift N``
+     - end the segment, raise ``scan_en`` and ``test_mode`` at a ``clk`` falling edge, run ``clk`` at 10 ns
+       for N edges with random ``scan_in``, then lower both and restore the ``clk`` period
 
 Latency
 -------
@@ -351,7 +367,10 @@ databases.
    * - ``scripts/flat_timing.sh``
      - both levels' netlists and SPEF linked flat in ``sta``, one session per corner (SS, FF) and mode
        (``func``, ``shift``), 5% OCV; fails on any violation, on missing annotation or on a register clock
-       pin without a clock arrival
+       pin without a clock arrival. In ``shift`` the constant on ``scan_en`` goes on the scan registers'
+       ``SE`` pins only: on an ICG's ``SE`` it would make OpenSTA pass no clock edge through the gate, and
+       the registers behind the gates would go untimed and out of the mean arrival that the port budgets
+       count from
    * - ``scripts/loop_paths.tcl``
      - the modulator's 396 loop registers: setup of every path among them at SS with 5% OCV, and no
        timing exception on them
@@ -366,27 +385,15 @@ Each was seen failing on a bad input (the runs' record lists the inputs).
 Known gaps
 ----------
 
-Flat timing of run top-3 first missed hold by 2.8 ps at FF in shift mode on ``in_tag[0]`` to
-``carrier[3].buffer/hold_pending`` and ``write_pending``. The cause was in the check, not in the layout. The
-shift SDC holds ``scan_en`` at 1, and carried to an ICG's ``SE`` that constant makes OpenSTA pass no clock edge
-through the gate. In the flat netlist 22,528 of the 24,915 registers sit behind clock gates, so they went
-unclocked and untimed in shift mode, and the mean arrival that the port budgets count from was taken over
-the other 2,387 alone. It came out 18 ps early (354 ps against 375 ps at FF), which moved every input's
-hold budget by as much. The flow, which repairs with ``scan_en`` free, saw the same paths with 15.3 ps to
-spare. The check now puts the constant on the scan registers' ``SE`` pins only, and fails when any register
-clock pin has no clock arrival in a mode. On run top-3's netlists the old form fails that guard (2,387 of
-24,915 clocked) and the new one passes FF shift with hold +3.9 ps, all registers clocked.
-
 The mutant check of the top leaves one survivor: the status crossing's take strobe inverted
-(``rtl/sdm_status_sync.sv``). The mutant still publishes a complete copy of the snapshot register, so in a
-zero-delay simulation it never shows a torn or out-of-order value; it only shows the new value earlier, in 7
-of the 91 core resets of ``status_resets`` while the reset is still held. The interface bounds the lag at 20
-``pclk`` cycles and sets no lower bound, so no test at the ports can tell the two apart. The run does catch a
-torn capture: a copy of the crossing whose take loads only the underrun field fails it, with
-``UNDERRUN_COUNT`` read at its old value after a counter had read its new one. These observations were made
-when a core reset still cleared the snapshot. Since the snapshot keeps its value through a core reset, the
-same mutant still survives (run signoff-11), and its behaviour in ``status_resets`` has not been measured
-again.
+(``rtl/sdm_status_sync.sv``). The inverted strobe loads the stage register from the snapshot register in every
+``pclk`` cycle but the one of the take. The snapshot changes only in the clock of a snapshot, so the mutant
+still publishes complete copies. A copy of the RTL with this mutant, built with the bench's Verilator command,
+passes ``status_resets`` with the design's own figures: 931 counter reads, no new value read while a reset
+was held, and every new value read at most 13 ``pclk`` cycles after its release. The interface bounds the lag
+at 20 ``pclk`` cycles, so no test at the ports tells the two apart. The run does catch a torn capture: a copy
+whose take loads only the underrun field fails ``status_resets`` and ``errors`` at their first read of
+``RESYNC_COUNT``, which gives 0 where the model gives 1.
 
 The mutant check of ``sdm_tile`` leaves three survivors, all in ``rtl/sdm_tile_control.sv``. Each changes
 ``tile_out`` only for a feed that the top never sends, so no test at the ports can see it. The check cannot
