@@ -328,6 +328,28 @@ a sign-off figure. Hold is at FF. Area is standard-cell area without macros.
      - 0
      - not counted
      - 5,350 (own cells)
+   * - signoff-12
+     - ``sdm_tile``
+     - 128
+     - GDS kept from run signoff-11 (inputs unchanged); sign-off at a0f1e28: SIGNOFF PASS, 17.288 mW
+     - +25.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 40,191 placed
+     - 4,214
+   * - signoff-12
+     - ``saimaa_sdm``
+     - 128
+     - GDS at a0f1e28 after two ECO passes, from synthesis at 01eadb4; sign-off: SIGNOFF PASS, 177.58 mW
+     - +18.1
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 41,011 final
+     - 5,489 (own cells)
    * - area-1, tile A
      - ``sdm_tile``
      - 128
@@ -409,6 +431,7 @@ Records
    area-1
    signoff-10
    signoff-11
+   signoff-12
    workload
    sine-depth
    mutants
