@@ -25,16 +25,16 @@ documents and the run records.
 
 The RTL was frozen at commit fa1fb35. Each RTL change since has its reason in its commit: the SRAM clock
 gate (the power breakdown, specification, Power), and mends whose failing bench tests are named there
-(5229a8a, 84b0ee1 and 01eadb4). The tile's RTL, constraints and flow are those of release 1.5, and the tile's
-layout and sign-off figures are release 1.5's to the last digit.
+(5229a8a, 84b0ee1 and 01eadb4). The tile's RTL and constraints are those of release 1.5, and its layout,
+built again in run signoff-11, gives release 1.5's sign-off figures to the last digit.
 
 CI (`bash .ci/run`, empty HOME) passed on a clean clone of 01eadb4 in 1,268 s, beside the top's ECO; the
 later commits change the ECO stage, which CI does not run, and the documents.
 
 To rebuild release 1.7, run `git checkout a0f1e28`, make `build/` a link to an empty folder outside the
 checkout, and run `make signoff`, then `make release`. From an empty folder on this machine (15 cores, 48 GB)
-the tile's flow takes about 32 minutes and the top's about 60 minutes to its routed database, the ECO 40 minutes a pass (two passes in run signoff-12),
-the top's sign-off about 30 minutes at -j 8, the own checks and the views about 45 minutes together, and the
+the tile's flow takes about 32 minutes and the top's about 60 minutes to its routed database, the ECO
+about 40 minutes a pass (two passes in run signoff-12), the top's sign-off about 30 minutes at -j 8, the own checks and the views about 45 minutes together, and the
 tile's sign-off (about 25 minutes at -j 4) runs beside the top's flow. Run signoff-12 kept the tile's stages
 from run signoff-11, whose inputs are the same. The ECO stage runs on each build: no ECO script or patch
 belongs to one layout.
@@ -55,7 +55,7 @@ run's recorded figures. The tile's rows come from the tile's sign-off in that ru
 |---|---|---|---|
 | Egress throughput | 4 bits every clock | 4.000 bits per clock over the workload's 12,800 clocks, every bit compared with the model, 0 mismatches | bench run `workload` (`runs/workload.rst`), top sign-off |
 | Latency, worst arrival phase | at most 80 clocks | 59 clocks (phase 0) | bench run `latency`, top sign-off |
-| Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value) | bench, top sign-off |
+| Resets in each cycle of a transfer | tested | configuration (`exchange`, `apb_resets`) and status (`status_resets`: 91 core and 14 APB resets, 931 counter reads, no torn value, then scan shift after traffic and both resets) | bench, top sign-off |
 | Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | both sign-offs |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | both sign-offs |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `make release` SIGNOFF PASS, 28 checks | tile sign-off |
