@@ -6,11 +6,11 @@ instances, eight ``fakeram7_256x32`` SRAMs and its own logic, routes signals on 
 power mesh on M8 and M9. The line card places eight of these macros, one for each fiber. What the macro does
 at its ports is given in the saimaa-sdm specification and in the interface chapter.
 
-The figures below come from run signoff-10 (``runs/signoff-10.rst``, commit c83f574), the database of
-release 1.5, built from an emptied build folder and signed off on both levels, where this document names
-that run. Figures that name run signoff-2 or run tile-4 were not measured again. Power and IR drop were
-measured on the sustained workload of 12,800 clocks. Release 1.5 changes the outline of the tile and the die
-and the pin positions along the edges, not the pins, their edges or their layers.
+The figures below come from run signoff-12 (commit a0f1e28), the database of release 1.7, signed off on
+both levels, where this document names that run. The tile's layout is that of release 1.5, built in run
+signoff-11 from unchanged inputs and signed off again in run signoff-12. Figures that name another run or
+release were not measured again. Power and IR drop were measured on the sustained workload of 12,800
+clocks. Release 1.7 changes the top's own logic, not the pins, their edges, their layers or their positions.
 
 Views
 -----
@@ -18,7 +18,7 @@ Views
 ``make views`` writes the views into ``build/views/`` from the final databases of both levels. It fails
 when an input is missing, when a file derived from a database is older than the database, or when any step
 fails. ``make signoff`` builds every level from a clean checkout, runs the sign-off command on each and
-ends with ``make views``. In run signoff-10 ``make views`` took 13 minutes at 4 threads, most of it
+ends with ``make views``. In run signoff-12 ``make views`` took 13 minutes at 4 threads, most of it
 in its openroad sessions.
 
 .. list-table::
@@ -101,11 +101,11 @@ Outline and pins
 ----------------
 
 The top's die is 561.654 x 162.270 um (91,140 um²) with its origin at the lower left corner, and its core
-runs from (2.160, 2.160) to (559.494, 160.110) um (final database of run signoff-10). The tile is
-108.486 x 72.416 um (7,856.1 um², run signoff-10). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
+runs from (2.160, 2.160) to (559.494, 160.110) um (final database of run signoff-12). The tile is
+108.486 x 72.416 um (7,856.1 um², run signoff-12). Signal pins sit on the die edge: 0.240 x 0.024 um on M4 on the west and
 east edges, and 0.032 x 0.320 um on M7 on the north edge. The south edge has no pins.
 
-The table below is generated from the final database of run signoff-10 by ``scripts/views_pins.tcl``, which
+The table below is generated from the final database of run signoff-12 by ``scripts/views_pins.tcl``, which
 ``make views`` runs to write ``build/views/saimaa_sdm_pins.rst``, and is copied here unchanged. Order counts
 the groups of each edge from its south or west end. From and To give the centres of the first and last
 pins of a group along the edge, y on the west and east edges and x on the north edge. A bus written
@@ -353,28 +353,28 @@ own pins, the tile at its M6 supply straps and the top at the bump points.
      - Run
    * - top
      - VDD
-     - 1.01% (7.10 mV)
+     - 1.02% (7.11 mV)
      - ``carrier[4].tile``
      - 2.0%
-     - signoff-10
+     - signoff-12
    * - top
      - VSS
      - 1.21% (8.46 mV)
      - ``carrier[0].tile``
      - 2.0%
-     - signoff-10
+     - signoff-12
    * - tile
      - VDD
      - 0.41% (2.88 mV)
      - ``sine_table``
      - 1.0%
-     - signoff-10
+     - signoff-12
    * - tile
      - VSS
      - 0.39% (2.72 mV)
      - ``sine_table``
      - 1.0%
-     - signoff-10
+     - signoff-12
 
 Added up, the drops are 1.43% on VDD and 1.60% on VSS against the 3% limit.
 
@@ -383,23 +383,23 @@ Power
 
 The figures are sign-off's, at TT, on the sustained workload of 12,800 clocks, with each tile counted at its
 own run's figure and each SRAM at its Liberty pin power plus the 2 mW that the power set-up assumes for its
-array. The macro draws 177.2 mW (run signoff-10), of which the eight tiles take 138.3 mW at 17.288 mW each.
+array. The macro draws 177.6 mW (run signoff-12), of which the eight tiles take 138.3 mW at 17.288 mW each.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Release 1.4 (mW)
-     - Release 1.5 (mW)
+     - Release 1.7 (mW)
    * - Clock network
      - 3.455
-     - 3.338
+     - 3.613
    * - Registers
      - 3.718
-     - 3.732
+     - 3.876
    * - Combinational
      - 11.460
-     - 11.785
+     - 11.770
    * - Tiles
      - 167.56
      - 138.30
@@ -408,9 +408,9 @@ array. The macro draws 177.2 mW (run signoff-10), of which the eight tiles take 
      - 20.02
    * - Total
      - 206.21
-     - 177.17
+     - 177.58
 
-The tile's power is 8.53 mW internal, 8.73 switching and 0.03 leakage (run signoff-10); with 0.8% SLVT cells
+The tile's power is 8.53 mW internal, 8.73 switching and 0.03 leakage (run signoff-12); with 0.8% SLVT cells
 its leakage is a third of release 1.4's. The split by unit was taken on release 1.4 and not again: there the
 macro's own logic drew 18.6 mW (the modulator 9.97 mW, the sum tree 3.11, the shared clock tree 2.04, the
 feeders 1.19, the delay buffers 0.97 and the ingress 0.39), and the tile's mixer 8.04 mW, its CIC filters 4.50,
@@ -424,8 +424,8 @@ Sign-off's activity comes from a simulation without cell delays, so these figure
 delay-annotated replay of release 1.4's tile 0 over 1,024 clocks of the workload (``make glitch``, run
 signoff-8) read
 21.44 mW of switching and internal power without delays and 30.13 mW with them: glitching adds about
-8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. It was not repeated on release 1.5's tile. The
-chip's power budget should allow for it.
+8.7 mW to each tile, 4.5 mW of it in the mixer's multipliers. It was not repeated on release 1.5's tile,
+which is the tile of release 1.7. The chip's power budget should allow for it.
 
 Clocks and port timing
 ----------------------
@@ -442,21 +442,21 @@ Clocks and port timing
      - ``clk``
      - 0.8889 ns
      - 10 ns
-     - 587.8, 459.0, 386.8 ps
+     - 581.2, 452.4, 380.3 ps
    * - ``pclk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - 185.7, 136.3, 108.4 ps
+     - 199.3, 146.1, 116.3 ps
 
 The mean arrival is the insertion delay from the clock port to the registers, averaged over the top's own
 registers, with a BUFx2 driver on the clock port and the 5% OCV derates (``make views`` on the database of
-run signoff-10; its sign-off run gives 587.8 ps at SS too). The top's registers are balanced against the
+run signoff-12; its sign-off run gives 581.2 ps at SS too). The top's registers are balanced against the
 tiles' registers, whose mean latency is taken for the slew at each tile's clock pin; in run signoff-9 the
 top's mean lay within about 4 ps of the mean over all registers of the macro, which was not measured again.
-The registers at the ports are clocked within 37.5 ps of that mean at SS on ``clk``, against a bound of
-44.4 ps, and within 30.3 ps on ``pclk``, against 500 ps (run signoff-10). Inside each tile the mean arrival is
-243.3 ps at SS with the same driver (run signoff-10).
+The registers at the ports are clocked within 27.6 ps of that mean at SS on ``clk``, against a bound of
+44.4 ps, and within 51.6 ps on ``pclk``, against 500 ps (run signoff-12). Inside each tile the mean arrival is
+243.3 ps at SS with the same driver (run signoff-12).
 
 Port budgets count from the mean arrival, not from the clock port. An input's budget is the time after the
 mean arrival at which its data may still change, and an output's budget the time before the next mean
@@ -468,27 +468,27 @@ arrival that the parent needs.
    * - Ports
      - Clock
      - Budget in ``func``
-     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min (``make views``, run signoff-10)
+     - Input or output delay at the ``clk`` or ``pclk`` port, SS, max and min (``make views``, run signoff-12)
    * - ``in_valid``, ``in_tag``, ``in_data``
      - ``clk``
      - 400 ps input delay
-     - 1028.4 and 547.2 ps
+     - 1021.8 and 540.5 ps
    * - ``in_ready``
      - ``clk``
      - 400 ps output delay
-     - -228.4 and -547.2 ps
+     - -221.8 and -540.5 ps
    * - ``out_valid``, ``out_bits``
      - ``clk``
      - 310 ps output delay
-     - -318.4 and -547.2 ps
+     - -311.8 and -540.5 ps
    * - ``apb_*`` inputs
      - ``pclk``
      - 4.0 ns input delay
-     - 4203.5 and 167.8 ps
+     - 4218.3 and 180.2 ps
    * - ``apb_*`` outputs
      - ``pclk``
      - 4.0 ns output delay
-     - 3796.5 and -167.8 ps
+     - 3781.7 and -180.2 ps
 
 The budgets hold with a BUFx2 (LVT) driver at every input and 5 fF of load at every output (10 fF on the
 APB ports). The scan ports on ``clk`` have 0.3 ns in ``func`` and 4.0 ns in ``shift``, and
@@ -496,8 +496,8 @@ the scan ports on ``pclk`` 4.0 ns in both. A parent that times the macro
 through its timing models needs none of these numbers, since the models carry the insertion delay.
 
 In ``shift`` mode ``scan_en`` is held at 1 on the scan registers' SE pins only, so that every register keeps
-its clock arrival in OpenSTA (an ICG whose SE is held at 1 passes no edge there). All 3,140 registers on
-``clk`` count, and the mean arrival is the same as in ``func``.
+its clock arrival in OpenSTA (an ICG whose SE is held at 1 passes no edge there). All 3,230 registers on
+``clk`` count (``make views``, run signoff-12), and the mean arrival is the same as in ``func``.
 
 Resets
 ------
@@ -537,16 +537,16 @@ Scan
    * - 32 to 34
      - ``clk``
      - the top's chains
-     - 1045, 1045, 1046
+     - 1075, 1075, 1076
    * - 35
      - ``pclk``
      - the top's APB chain
-     - 781
+     - 1117
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the
 test enable of every clock gate. Every flip-flop except the reset synchronizers' is on a chain. The scan
 ports are on the north edge. A shift simulation through all 36 chains of the final netlists passed (run
-signoff-10).
+signoff-12).
 
 Estimates and checks not made
 -----------------------------
@@ -554,7 +554,7 @@ Estimates and checks not made
 The SRAM has a typical timing view only. The top's timing at SS and FF, and its slow and fast timing
 models, rest on that view with 10% cell derates either way, so they are estimates.
 
-DRC ran on sampled windows: 194 of 969 in the top and 36 of 88 in the tile (run signoff-10). LVS
+DRC ran on sampled windows: 194 of 969 in the top and 36 of 88 in the tile (run signoff-12). LVS
 was done by tracing the metal to the cells' pins, because the kit has no LVS deck. The kit has no antenna
 rules, so antennas were not checked.
 
@@ -563,6 +563,6 @@ memory's layout must be placed in them before tape-out. Standard cells and vias 
 share are written twice in the merged GDS with the same shapes. ``make views`` checks that every cell of the
 tile's layout holds the same shapes in the top's GDS as in the tile's own.
 
-The modulator's loop paths meet setup at SS with no exception: worst slack +35.1 ps over 385 endpoints, and
-11 loop registers with a constant input (``make loop-report`` on the database of run signoff-10,
+The modulator's loop paths meet setup at SS with no exception: worst slack +30.9 ps over 385 endpoints, and
+11 loop registers with a constant input (``make loop-report`` on the database of run signoff-12,
 ``runs/loop_paths.rpt``).
