@@ -145,7 +145,8 @@ Release and CI
 
 ``make release``'s tile run at a0f1e28 (``signoff run signoff/sdm_tile.toml -j 4 --release``, 08:15 to
 08:50, beside the own checks and views) gave SIGNOFF PASS, 28 checks. The top's release run
-(``-j 8 --release``) started at 08:50.
+(``-j 8 --release``, 08:50 to 09:24) gave SIGNOFF PASS, 30 checks, with the figures of the top's sign-off
+above. ``signoff lock`` passed at a0f1e28 and on main after it.
 
 CI (``bash .ci/run``, empty HOME) passed on a clean clone of 01eadb4 in 1,268 s, beside the top's first ECO.
 A first attempt with the whole environment emptied (``env -i``) stopped in the tile's synthesis, which then

@@ -18,10 +18,9 @@ the spine, and the modulator at the east end.
 
 Release 1.7 is commit a0f1e28 (run signoff-12, `runs/signoff-12.rst`). At that commit `make signoff` ended
 `SIGNOFF_ALL PASS`: both levels gave SIGNOFF PASS with `--record` (tile 27 checks, top 29), every
-own check passed, and the views were built. Of `make release` at the same commit, the tile's run gave SIGNOFF
-PASS (28 checks), run beside the own checks and the views; the top's run had not ended when this was
-written, and `signoff lock` has not been run on this release. The commits after a0f1e28 change only the
-documents and the run records.
+own check passed, and the views were built. `make release` at the same commit gave SIGNOFF PASS on both
+levels (tile 28 checks, top 30; the tile's run beside the own checks and the views), and `signoff lock`
+passed. The commits after a0f1e28 change only the documents and the run records.
 
 The RTL was frozen at commit fa1fb35. Each RTL change since has its reason in its commit: the SRAM clock
 gate (the power breakdown, specification, Power), and mends whose failing bench tests are named there
@@ -59,7 +58,7 @@ run's recorded figures. The tile's rows come from the tile's sign-off in that ru
 | Mutants caught | the limits' bars | tile 100%, control 85%; top 96.7%, control 100% (one survivor, see Open) | both sign-offs |
 | Coverage, lines and branches | at least 90% | tile 100% and 100%; top 99.8% and 99.3% | both sign-offs |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; `make release` SIGNOFF PASS, 28 checks | tile sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 27.6 ps on `clk` (at most 44.4) and 51.6 ps on `pclk` (at most 500); `make release` not ended | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, port skew at SS 27.6 ps on `clk` (at most 44.4) and 51.6 ps on `pclk` (at most 500); `make release` SIGNOFF PASS, 30 checks | top sign-off |
 | Tile setup and hold, SS and FF, 5% OCV | at least +5 ps | setup +25.1 ps (SS), hold +7.0 ps (FF) | tile sign-off |
 | Top setup and hold, SS and FF, both modes | at least +5 ps | setup +18.1 ps (SS, `in_valid` to the enable of `ingress/next_slot_gate`), hold +11.9 ps (FF, `carrier[0].buffer/write_address[6]` to `carrier[0].buffer/hold_pending` SI) | top sign-off |
 | Flat timing across the hierarchy (own script) | met at SS and FF, both modes | SS func setup +19.8 ps, hold +24.3 ps; FF func hold +5.7 ps (`in_data[7]` to `ingress/ingress_data[7]`); SS shift hold +24.3 ps; FF shift hold +5.7 ps; all met | `scripts/flat_timing.sh` |
